@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. A second reading of the plan added the cases
+marked R. Severity is high where a requirement fails as planned, medium where a
+requirement or a sign-off check is at risk, low otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the tile clock enabled only by a non-empty queue, a lone changed UI is
+       popped, the clock stops, and its read data and write never arrive. APB
+       image reads, the sweep and the synchronous reset of gated registers get no
+       clock either.
+     - high
+     - A tile's enable is the OR of a non-empty queue, a read-modify-write in
+       flight, an active sweep, a pending APB read and the core reset. Queues stay
+       on the free clock. The solver's enable covers load, iterations and reset.
+     - bench: isolated changed UI, image reads and clear with idle queues; gate
+       simulation from random starts
+   * - DR-2
+     - The installed SRAM models OR each write into the word. After 512 beats
+       every output beat carries bits of an older one, counts grow wrongly and a
+       clear clears nothing.
+     - high
+     - Own replace-on-write models of the three macros, named for simulation and
+       sign-off.
+     - bench: run longer than 512 beats, clear over non-zero counts
+   * - DR-3
+     - A hexagon takes several APB writes, so a codeword start can fall between
+       them. Switching at the input's codeword start reaches the codeword that is
+       leaving, and commit-time weights belong to the next codeword.
+     - medium
+     - Staging registers, an apply command and a pending status. The working set
+       is loaded at the codeword start seen by the mask tester, and each tally
+       bank keeps its own weights.
+     - bench: every setting rewritten in mid-codeword, records checked per
+       codeword
+   * - DR-4
+     - A drain read whose write slot is taken by the sweep or an APB read loses
+       the update or lands after a clear. A second update to a word in flight
+       misses the first.
+     - medium
+     - Port granted per update with the write slot reserved, forwarding of
+       in-flight writes, sweep only with no read-modify-write in flight.
+     - bench: back-to-back updates to one word, clear during a drain, image read
+       during a drain
+   * - DR-5
+     - A short ``rst_n`` is missed by the APB side and the core never
+       acknowledges. A ``presetn`` pulse during a long image read lets a stale
+       acknowledge complete the next write, which is lost.
+     - medium
+     - ``rst_n`` enters ``pclk`` through its own synchronizer and lasts at least
+       four ``pclk`` periods. The core acknowledges no request that fell before it
+       was served, and the front end waits for the acknowledge to be low after its
+       reset.
+     - bench: each reset alone in each cycle of a transfer, at minimum length,
+       with an access in the first cycle after release
+   * - DR-6
+     - A neighbour with a stuck marker sends a record every cycle, so this
+       instance and all east of it never insert.
+     - medium
+     - At most one local insertion in any 34 cycles, upstream priority, a local
+       queue with counted drops.
+     - bench: ``chain_in_valid`` held at 1, marker stuck at 1
+   * - DR-7
+     - With all logic but the input stage above the chain band, the upper region
+       is near 71% dense and the lower one 9%.
+     - medium
+     - Solver in the middle column across the band, mask tester and buffer
+       registers below the record group, Chien/Forney and syndrome either side of
+       the keep-out, eye queues below the eye group.
+     - floorplan script reports density by region at placement
+   * - DR-8
+     - With the platform's clock-wire estimate and small buffers the tree to the
+       south corners takes about 420 ps, and the stock builder clocks the SRAMs on
+       a tree of their own, 150 ps early.
+     - medium
+     - Clock wires estimated on M5, strong LVT buffers and ICG cells, SRAM clock
+       pins hung on the register tree after it is built.
+     - clock script at SS and FF over every sink, SRAM clock pins included
+   * - DR-9
+     - With ``scan_en`` held at 1 the timer passes no edge through the ICGs, so the
+       flow repairs no shift hold behind them.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
+     - sign-off hold in ``shift`` at FF
+   * - DR-10
+     - The chip's M8 and M9 drop adds to the block's, and such a grid alone read
+       1.3 to 2.7%.
+     - medium
+     - The block's grid is designed for at most 1%. The sign-off limit stays 2%.
+     - sign-off ``ir``, with the block's figure against 1%
+   * - DR-11
+     - The 614 SRAM inputs need 50 ps of hold, about 2,000 to 3,000 buffers that
+       are in no budget and add about 150 ps to each SRAM input path at SS.
+     - low
+     - Budgeted in the channels and in the image write path.
+     - hold at FF on SRAM pins in the first routed run
+   * - R-1
+     - With ``scan_en`` held at 1 in sign-off, a scan hop into a gated flop could
+       go untimed if the timer saw no clock there, and a hold miss would pass.
+     - medium
+     - To be settled on the routed block: a script times shift with ``scan_en``
+       free at SS and FF and fails on any unclocked scan flop or hold miss.
+     - not built yet (routed block)
+   * - R-2
+     - Asynchronously asserted reset outputs reach D-input logic and clock-gate
+       enables at different times, so a write can complete as a success across a
+       core reset, or a gate can pass a runt pulse.
+     - medium
+     - Two plain flops follow the cleared stages of each reset synchronizer, and
+       only the last drives synchronous resets, APB error logic and gate enables.
+     - RTL structure; bench resets in each cycle of a transfer
+   * - R-3
+     - After the last codeword of a replay the held bus forms a new codeword every
+       272 beats, which is decoded, tested and reported.
+     - medium
+     - A missing due marker is counted and framing stops until the next marker.
+     - bench: missing markers with an idle tail
+   * - R-4
+     - A codeword cut short inside the 34-cycle spacing gets no record, and the
+       64-bit record has no field to count it in the next one.
+     - medium
+     - One record for every framed codeword, queued and released at the spacing.
+       Records are never merged, and a full queue counts a drop.
+     - bench: framing errors and marker stuck at 1 against the record stream
+   * - R-5
+     - A commit between the two APB reads of a 48-bit counter makes the pair
+       almost 2^32 wrong.
+     - medium
+     - Reading the low word captures the upper 16 bits in the same cycle, and the
+       high word returns the captured value.
+     - bench: counter pair read while commits arrive
+   * - R-6
+     - Judging the root count against the degree of Lambda passes syndromes with
+       ``S_0 = 1`` and the rest zero, where ``L = 1`` and ``Lambda = 1``.
+     - medium
+     - The codeword is uncorrectable if ``L > 15`` or if the number of roots in
+       the 544 positions differs from ``L``.
+     - model test and bench: the ``S_0``-only pattern
