@@ -156,9 +156,11 @@ Ports
      -
      - scan chains; ``scan_out`` is 0 before insertion
 
-While ``rst_n`` is in effect and for the first 316 cycles after it, every
-``out_*`` port is 0. ``chain_out_*`` is 0 while ``rst_n`` is in effect and passes
-upstream records from the first cycle after the core reset ends.
+The core reset reaches the logic through a synchronizer with two plain stages,
+so ``out_*`` and ``chain_out_*`` are 0 from the third ``clk`` edge after
+``rst_n`` falls until it is released. After release every ``out_*`` port stays 0
+until the first beat sampled after the reset leaves, 316 cycles later, and
+``chain_out_*`` passes upstream records as soon as the core reset ends.
 
 APB transfers
 -------------
@@ -419,7 +421,7 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
      - in
      - 1 each
      - one-cycle pulses from ``COMMAND``
-   * - ``instance``
+   * - ``instance_number``
      - in
      - 3
      - ``CTRL.INSTANCE``
@@ -488,7 +490,7 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
 
 ``fme_chain``: in ``chain_in_valid``, ``chain_in_data``, ``record_valid``,
 ``record_data``; out ``chain_out_valid``, ``chain_out_data`` (registered) and
-``drop_event``.
+``drop_event``, which ``fme_regs`` counts as ``chain_drop_event``.
 
 ``fme_regs``
 
@@ -514,7 +516,7 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
    * - settings and command pulses
      - out
      -
-     - ``enable``, ``instance``, ``stage_*``, ``apply_command``, ``counter_clear``, ``clear_command``, ``stat_clear``
+     - ``enable``, ``instance_number``, ``stage_*``, ``apply_command``, ``counter_clear``, ``clear_command``, ``stat_clear``
    * - status, events and counters
      - in
      -
@@ -527,7 +529,8 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
 ``fme_apb`` runs on ``pclk`` with ``reset`` from the ``presetn`` synchronizer and
 ``core_in_reset`` from the ``rst_n`` synchronizer in the ``pclk`` domain. It has
 the ``apb_*`` ports, drives ``request``, ``request_addr``, ``request_wdata`` and
-``request_write``, and synchronizes ``acknowledge`` itself.
+``request_write``, synchronizes ``acknowledge`` itself and takes the held
+``response_rdata`` and ``response_error``.
 
 The wrappers have these ports: ``fme_sram_256x128``, ``fme_sram_256x64`` and
 ``fme_sram_256x32`` have ``clk``, ``chip_enable``, ``write_enable``,

@@ -229,10 +229,10 @@ Settings and the apply point
 
 Hexagons, eye centres and weights are written into staging registers at any time.
 Writing 1 to ``COMMAND.APPLY`` sets ``STATUS.APPLY_PENDING``. At the next
-codeword start seen by the mask tester (the ``out_cw_start`` beat, which is the
-input start plus 316 cycles) the staging registers are copied into the working
-set, the codeword is tested with the new set, and ``STATUS.APPLY_PENDING``
-clears. The copy takes the staging values as they were before that edge. Each
+codeword start seen by the mask tester (the edge that moves the codeword's first
+beat into its first stage, three edges before that beat drives ``out_cw_start``)
+the staging registers are copied into the working set, the codeword is tested
+with the new set, and ``STATUS.APPLY_PENDING`` clears. The copy takes the staging values as they were before that edge. Each
 codeword's tally bank keeps the weights of its first beat, so its commit uses
 them even when the next codeword has applied another set. A setting rewritten in
 mid-codeword therefore never reaches a codeword in part.
