@@ -179,7 +179,10 @@ read waits for its tile.
 * A read of an unmapped address returns 0 with ``apb_slverr`` = 1.
 * A write to an unmapped, read-only or image address is ignored and completes
   with ``apb_slverr`` = 1.
-* While ``presetn`` is in effect ``apb_ready`` is 0.
+* ``presetn`` reaches the front end through its synchronizer, so the front end
+  can still complete a transfer at the first two ``pclk`` edges after
+  ``presetn`` falls. From the third edge until two ``pclk`` edges after the
+  reset synchronizer releases, ``apb_ready`` is 0.
 
 Registers
 ---------
@@ -274,6 +277,9 @@ Where requests meet
    * - resource
      - requests
      - outcome
+   * - image tile queue
+     - new entries and a full queue
+     - the queue counts as full when it holds 16 entries at the start of a cycle, and an entry taken out in that cycle frees its place only for a later beat; entries beyond the free places are dropped, highest UI first
    * - image tile port
      - drain update and APB read
      - the APB read takes the next free read slot; the drain waits
