@@ -1,0 +1,87 @@
+# PROJECT CHECKS BEYOND SIGNOFF
+# Inputs are variables, so that a target can be pointed at an earlier stage
+# (make check-slvt CHECK_NETLIST=build/flow/1_synth.v).
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 3600
+CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS)
+
+CHECK_NETLIST ?= build/flow/6_final.v
+SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_CHAINS ?= build/flow/logs/3_1_global_place.log
+SHIFT_DB ?= build/flow/6_final.odb
+SHIFT_SPEF ?= build/flow/6_final.spef
+SHIFT_SDC ?= constraints/shift.sdc
+CLOCK_DB ?= build/flow/6_final.odb
+CLOCK_SPEF ?= build/flow/6_final.spef
+CLOCK_SDC ?= constraints/func.sdc
+
+.PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree test-checks
+
+checks: check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-four-state:
+	CHECKS_BUILD=$(CHECKS_BUILD) FOUR_STATE_TIMEOUT=$(CHECK_TIMEOUT) scripts/four_state_sim.sh $(CHECK_NETLIST)
+
+check-scan-shift:
+	CHECKS_BUILD=$(CHECKS_BUILD) SCAN_SHIFT_TIMEOUT=$(CHECK_TIMEOUT) scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# Both corners run, each in its own session, and either one failing fails the
+# target. A session that ends without its PASS line counts as failed.
+check-shift-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(CHECKS_BUILD)/shift_timing_$$corner.log; \
+	  SHIFT_DB=$(SHIFT_DB) SHIFT_SPEF=$(SHIFT_SPEF) SHIFT_SDC=$(SHIFT_SDC) SHIFT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) scripts/shift_timing.tcl >$$log 2>&1 || status=1; \
+	  grep -E '^(parasitics|clocks|ss:|ff:|scan flops|  [0-9]+ behind)|FAIL|PASS' $$log || true; \
+	  grep -q '^PASS shift_timing' $$log || status=1; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl >$$log 2>&1 || status=1; \
+	  grep -E '^(parasitics|ss:|ff:)|FAIL|PASS' $$log || true; \
+	  grep -q '^PASS clock_tree' $$log || status=1; \
+	done; \
+	exit $$status
+
+# BAD CASES
+# Every check must fail on its case under tests/cases/checks, and with the
+# figure it exists for, not because it could not run. The placed databases for
+# the two timing checks are built from small netlists first.
+CHECK_CASES := $(CHECKS_BUILD)/cases
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+define expect_failure
+	@if $(2) >$(CHECK_CASES)/$(1).log 2>&1; then echo "$(1) passed its bad case"; exit 1; fi
+	grep -m 3 -E '$(3)' $(CHECK_CASES)/$(1).log
+endef
+
+test-checks:
+	@mkdir -p $(CHECK_CASES)
+	for design in clock_skewed shift_gated; do \
+	  CASE_NETLIST=tests/cases/checks/$$design.v CASE_TOP=$$design CASE_OUT=$(CHECK_CASES)/$$design.odb \
+	    FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) tests/cases/checks/case_db.tcl >$(CHECK_CASES)/$$design.make.log 2>&1; \
+	done
+	$(call expect_failure,slvt,python3 scripts/check_slvt.py tests/cases/checks/slvt_over.v,FAIL slvt: SLVT share)
+	$(call expect_failure,four_state,CHECKS_BUILD=$(CHECK_CASES) scripts/four_state_sim.sh \
+	  tests/cases/checks/four_state_unreset.v,FAIL four_state: out_valid is X)
+	$(call expect_failure,scan_shift,CHECKS_BUILD=$(CHECK_CASES) scripts/scan_shift_sim.sh \
+	  tests/cases/checks/scan_gated_chain.v tests/cases/checks/scan_gated_chain.chains,FAIL scan_shift: chain 3 matched 0)
+	$(call expect_failure,shift_timing,$(CHECKS_MAKE) check-shift-timing CHECKS_BUILD=$(CHECK_CASES) \
+	  SHIFT_DB=$(CHECK_CASES)/shift_gated.odb SHIFT_SPEF= SHIFT_SDC=tests/cases/checks/shift_gated.sdc,FAIL shift_timing: (ff hold|ff.*unclocked))
+	$(call expect_failure,clock_tree,$(CHECKS_MAKE) check-clock-tree CHECKS_BUILD=$(CHECK_CASES) \
+	  CLOCK_DB=$(CHECK_CASES)/clock_skewed.odb CLOCK_SPEF= CLOCK_SDC=tests/cases/checks/clock_skewed.sdc,FAIL clock_tree: (ss insertion|ss skew|ff skew))
+	@echo "every check failed on its bad case with its figure"

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs the landing checks and closes with a passed/failed count.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 60 "build/ci/$name.log"
+    fi
+}
+
+# verdict line of a signoff run, which exits 0 on OPEN and PARTIAL
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff "$@"; rc=$?; [ $rc -eq 0 ] || exit $rc' _ "$@"
+}
+
+# TOOLS
+for tool in signoff yosys openroad verilator iverilog python3; do
+    if ! command -v "$tool" >/dev/null 2>&1; then
+        echo "FAIL tool $tool is missing"
+        failed=$((failed + 1))
+    fi
+done
+
+# MODEL
+step model_rs python3 model/test_rs.py
+step model_block python3 model/test_fme.py
+step model_vectors python3 model/gen_cases.py --check
+
+# FUNCTION
+signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench --out build/ci/function
+
+# FLOW TO GLOBAL PLACEMENT
+step flow make ci-flow
+step floorplan_check make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
