@@ -243,7 +243,6 @@ module tb_apb;
   logic [13:0] served_addr;
   logic        served_write;
   logic [31:0] served_wdata;
-  bit          served_image;
 
   function automatic logic [31:0] rw_mask(input int word);
     case (word)
@@ -331,7 +330,6 @@ module tb_apb;
         served_addr <= request_addr;
         served_write <= request_write;
         served_wdata <= request_wdata;
-        served_image <= request_addr[13] && !request_write;
         if (request_write) begin
           served_rdata <= 32'd0;
           served_error <= !mapped(request_addr) || request_addr[13]
@@ -613,7 +611,6 @@ module tb_apb;
   logic     write;
   logic [13:0] addr;
   logic [31:0] wdata;
-  logic [31:0] value;
 
   initial begin
     apb_sel = 1'b0;

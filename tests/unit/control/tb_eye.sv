@@ -141,10 +141,6 @@ module tb_eye;
     end
   endtask
 
-  function automatic int count_of(input int phase, input int voltage);
-    return expected[phase][voltage];
-  endfunction
-
   task automatic check_bin(input int phase, input int voltage, input string what);
     logic [31:0] value;
     int index;

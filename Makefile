@@ -1,0 +1,141 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := build/flow
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/flow.sdc
+SDC_FILES := constraints/flow.sdc constraints/amorgos_fme.sdc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so it is barred on make's command line, where the
+# platform cannot overwrite the list.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+KES_COPY_REGS := $(shell sed -n 's/^export KES_COPY_REGS = //p' flow/config.mk)
+ORFS_WORK := $(ROOT)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/amorgos_fme/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/amorgos_fme/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) PROJECT_ROOT=$(ROOT) NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Each stage reruns when the content of its inputs changes. A stamp holds the
+# hashes of the inputs and settings, and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(BUILD)/stamps
+	@{ sha256sum $(2); echo '$(3)'; } > $(BUILD)/stamps/$(1).new
+	@cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1)
+	@rm -f $(BUILD)/stamps/$(1).new
+endef
+
+STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC)
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)
+endef
+
+.PHONY: all synth floorplan place picture ir-estimate early ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+all: place
+
+# SYNTHESIS
+$(BUILD)/stamps/synth: FORCE
+	$(call content_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth_keep.tcl,$(DONT_USE_CELLS) $(FLOW_HOME))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/1_synth_stat.txt
+	python3 flow/check_netlist.py $@ --stat $(BUILD)/1_synth_stat.txt --copies "$(subst *,,$(KES_COPY_REGS))" \
+	  | tee $(BUILD)/1_synth_check.txt
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN, POWER GRID AND SCAN REPLACEMENT
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/libs.tcl $(SDC_FILES),)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/stamps/pdn: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call content_stamp,pdn,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/settings.tcl flow/libs.tcl,)
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn
+	$(call run_stage,2_2_pdn,flow/pdn.tcl)
+
+$(BUILD)/stamps/scan: $(BUILD)/2_2_pdn.odb FORCE
+	$(call content_stamp,scan,$(BUILD)/2_2_pdn.odb flow/scan_replace.tcl flow/settings.tcl flow/libs.tcl $(SDC_FILES),)
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/stamps/scan
+	$(call run_stage,2_3_scan,flow/scan_replace.tcl)
+
+floorplan: $(BUILD)/2_3_scan.odb
+
+# PLACEMENT
+$(BUILD)/stamps/global_place: $(BUILD)/2_3_scan.odb FORCE
+	$(call content_stamp,global_place,$(BUILD)/2_3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/settings.tcl flow/parasitics.tcl flow/libs.tcl $(SDC_FILES),)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/stamps/global_place
+	$(call run_stage,3_1_global_place,flow/global_place.tcl)
+
+$(BUILD)/stamps/detail_place: $(BUILD)/3_1_global_place.odb FORCE
+	$(call content_stamp,detail_place,$(BUILD)/3_1_global_place.odb flow/detail_place.tcl flow/regions.tcl flow/settings.tcl flow/parasitics.tcl flow/libs.tcl $(SDC_FILES),)
+
+$(BUILD)/3_2_detail_place.odb: $(BUILD)/stamps/detail_place
+	$(call run_stage,3_2_detail_place,flow/detail_place.tcl)
+
+place: $(BUILD)/3_2_detail_place.odb
+
+$(BUILD)/reports/3_2_detail_place.png: $(BUILD)/3_2_detail_place.odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/picture.log flow/picture.tcl
+
+picture: $(BUILD)/reports/3_2_detail_place.png
+
+ir-estimate: $(BUILD)/3_2_detail_place.odb
+	$(STAGE_ENV) IR_DB=$< $(OPENROAD) -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl
+
+early: $(BUILD)/3_2_detail_place.odb
+	signoff run signoff/amorgos_fme.toml --early $< --out $(BUILD)/early
+
+# CHECKS
+CHECK_FLOORPLAN = $(STAGE_ENV) SYNTH_STAT=$(BUILD)/1_synth_stat.txt $(OPENROAD)
+
+check-floorplan: $(BUILD)/3_2_detail_place.odb
+	FLOORPLAN_DB=$< $(CHECK_FLOORPLAN) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must pass on the placed database and fail, on the item that was
+# spoiled, for a copy with a moved chain pin and for one with record B turned.
+BAD_FLOORPLANS := floorplan_moved_pin:pin+sides floorplan_flipped_sram:record_b+orientation
+
+test-check-floorplan: check-floorplan
+	@mkdir -p $(BUILD)/tests
+	@for entry in $(BAD_FLOORPLANS); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; item=$${item//+/ }; \
+	  $(STAGE_ENV) CASE_IN=$(BUILD)/3_2_detail_place.odb CASE_OUT=$(BUILD)/tests/$$case.odb \
+	    $(OPENROAD) -log $(BUILD)/tests/$$case.make.log tests/cases/$$case.tcl > /dev/null; \
+	  if FLOORPLAN_DB=$(BUILD)/tests/$$case.odb $(CHECK_FLOORPLAN) scripts/check_floorplan.tcl > $(BUILD)/tests/$$case.log; then \
+	    echo "$$case: the check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$item:" $(BUILD)/tests/$$case.log; then \
+	    echo "$$case: the check did not fail on $$item"; tail -3 $(BUILD)/tests/$$case.log; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep "^FAIL $$item:" $(BUILD)/tests/$$case.log)"; \
+	done
+
+# CI stops at global placement. Each stage fails on its own checks, and the
+# last one also on unconstrained endpoints and unmatched constraints.
+ci-flow: $(BUILD)/3_1_global_place.odb
+	$(STAGE_ENV) CI_DB=$< $(OPENROAD) -log $(BUILD)/logs/ci_checks.log flow/ci_checks.tcl
+	! grep -E 'WARNING STA-[0-9]+\] (.* not found|no valid objects)' $(BUILD)/logs/ci_checks.log
+	FLOORPLAN_DB=$< $(CHECK_FLOORPLAN) -log $(BUILD)/logs/check_floorplan_ci.log scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,90 @@
+source flow/settings.tcl
+source flow/backend_corners.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# ROUTED TIMING
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "routed: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "nothing fails, so the routed database passes on unchanged"
+  write_db $build/5_3_eco.odb
+  exit
+}
+
+# NET PINS BEFORE THE ECO
+# A net whose pins change or move loses its wires and is routed again.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "$touched nets are routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# ROUTING
+detailed_route -output_drc $reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+global_connect
+check_placement -verbose
+write_db $build/5_3_eco.odb

@@ -1,0 +1,10 @@
+read_db $::env(PICTURE_DB)
+
+# PLACEMENT VIEW
+# Cells, SRAMs, blockages and pins, without the supply grid.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -width 720 -area $area \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
