@@ -366,7 +366,11 @@ out ``synd_valid`` (pulse) and ``syndromes`` (300 bits, ``S_j`` in bits
 ``fme_kes``: in ``scan_en``, ``synd_valid``, ``syndromes``; out ``kes_done``
 (pulse) and the results that ``fme_chien`` reads.
 
-``fme_chien`` (parameter ``DECODE_DELAY`` = 311): out ``error_valid``,
+``fme_kes`` and ``fme_chien`` share ``lambda`` (160 bits), ``evaluator`` (300
+bits at 31 elements, the coefficients of ``B`` and ``gamma``; 150 bits of the
+modified evaluator at 46) and ``kes_length``.
+
+``fme_chien`` (parameters ``KES_PE`` and ``DECODE_DELAY`` = 311): out ``error_valid``,
 ``error_value`` (20 bits, symbol 0 in bits 9:0), ``error_last`` and
 ``uncorrectable`` (with ``error_last``). The error values of beat ``k`` of a
 decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on

@@ -90,15 +90,24 @@ x^10 + x^3 + 1 (the KP4 code of IEEE 802.3, clause 91), primitive element
 * The syndrome unit accumulates two symbols a cycle in Horner form and hands the
   30 syndromes on after the 272nd beat. An interrupted codeword's syndromes are
   dropped.
-* The key-equation solver is the reformulated inversionless Berlekamp-Massey
-  algorithm (RiBM) with ``KES_PE`` = 46 processing elements (3t+1), one
-  iteration a cycle, 30 iterations. It gives the error locator ``Lambda``, the
-  modified evaluator and the register length ``L``, which it keeps in its
-  counter ``k``.
-* The Chien search evaluates ``Lambda`` at two positions a cycle, 543 and 542
-  first, in step with the beats that leave. The Forney evaluator gives each root's
-  error value ``e = X Omega(X^-1) / Lambda'(X^-1)`` (first consecutive root 0),
-  in the scaling that the RiBM's outputs carry.
+* The key-equation solver is an inversionless Berlekamp-Massey array with
+  ``KES_PE`` = 31 processing elements (2t+1), one iteration a cycle, 30
+  iterations. Each element computes ``delta_i <- gamma delta_(i+1) + delta_0
+  theta_i`` as in the reformulated algorithm (RiBM), so the next discrepancy
+  comes from element 0 and the update select is registered one iteration ahead.
+  It keeps the error locator ``Lambda`` and the auxiliary polynomial ``B``, and
+  the register length ``L``, which it keeps in its counter ``k``. The
+  46-element form (3t+1), which gives the modified evaluator directly, stays
+  selectable by the parameter.
+* The Chien search evaluates ``Lambda`` and ``B`` at two positions a cycle, 543
+  and 542 first, in step with the beats that leave. The error value of a root
+  ``X`` is the Horiguchi-Koetter form
+  ``e = gamma Lambda_0 / (B^(X) Lambda_odd(X^-1))``, with
+  ``B^(X) = sum B_i X^(29-i)``, ``Lambda_odd`` the odd part of ``Lambda`` and
+  ``gamma`` the final partner value. It equals Forney's
+  ``X Omega(X^-1) / Lambda'(X^-1)`` (first consecutive root 0) at every root,
+  because ``Lambda Omega_B + x B Omega = gamma Lambda_0 x^30`` holds for any
+  result of the recursion.
 
 The outcome of a decoded codeword is decided by ``L``:
 
@@ -447,7 +456,7 @@ Units
    * - ``fme_syndrome``
      - 30 syndromes, two symbols a cycle
    * - ``fme_kes``
-     - RiBM, ``KES_PE`` elements, gated clock
+     - inversionless Berlekamp-Massey array, ``KES_PE`` elements, gated clock
    * - ``fme_chien``
      - Chien search and Forney, two positions a cycle, verdict
    * - ``fme_record``
@@ -559,9 +568,15 @@ leaves about 100 ps between instances.
 Sizes
 -----
 
-``KES_PE`` sets the size. The plan's estimate is 53,000 cells at 46 elements, of
-which the solver is about 23,000. Hold repair at the 614 SRAM inputs adds about
-2,000 to 3,000 buffers after synthesis, outside that figure.
+``KES_PE`` sets the size, and is chosen within 31 to 46 to come nearest the
+planned 53,000 cells. The first full synthesis at 46 elements gave 63,567 cells
+without buffers (70,299 with them), of which the solver took about 24,000. At 31
+elements the solver takes about 16,000 and the Chien search about 2,000 more,
+since it evaluates the 29 terms of ``B`` in place of the 15 of the evaluator. 31
+comes nearest, and throughput is the same. The mask tester (about 14,900 cells,
+mostly the 30 hexagon tests a cycle) and the image queues (about 11,300) are
+larger than the first estimates. Hold repair at the 614 SRAM inputs adds about
+2,000 to 3,000 buffers after synthesis, outside these figures.
 
 Verification
 ------------

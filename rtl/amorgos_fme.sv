@@ -2,7 +2,7 @@
 module amorgos_fme
   import fme_pkg::*;
 #(
-  parameter int KES_PE = 46
+  parameter int KES_PE = 31
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -131,7 +131,7 @@ module amorgos_fme
   logic [299:0] syndromes;
   logic         kes_done;
   logic [159:0] lambda;
-  logic [149:0] omega;
+  logic [fme_gf_pkg::evaluator_bits(KES_PE)-1:0] evaluator;
   logic [4:0]   kes_length;
   logic         error_valid;
   logic [19:0]  error_value;
@@ -157,18 +157,19 @@ module amorgos_fme
     .syndromes  (syndromes),
     .kes_done   (kes_done),
     .lambda     (lambda),
-    .omega      (omega),
+    .evaluator  (evaluator),
     .kes_length (kes_length)
   );
 
   fme_chien #(
+    .KES_PE       (KES_PE),
     .DECODE_DELAY (RecordDelay)
   ) u_chien (
     .clk           (clk),
     .reset         (reset),
     .kes_done      (kes_done),
     .lambda        (lambda),
-    .omega         (omega),
+    .evaluator     (evaluator),
     .kes_length    (kes_length),
     .error_valid   (error_valid),
     .error_value   (error_value),

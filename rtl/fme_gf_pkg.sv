@@ -9,6 +9,19 @@ package fme_gf_pkg;
   parameter int SyndromeCount = 2 * Correctable;
   parameter int BeatsPerCodeword = CodeLength / 2;
 
+  // SOLVER FORMS
+  // The 3t+1 array (RiBM) gives Lambda and the modified evaluator. The 2t+1
+  // array gives Lambda, the auxiliary polynomial B and gamma, for the
+  // Horiguchi-Koetter error value.
+  parameter int FullArrayElements = 3 * Correctable + 1;
+  parameter int ShortArrayElements = 2 * Correctable + 1;
+
+  // Width of the solver's second result: Omega_0 to Omega_t-1, or B_1 to
+  // B_2t-1 with gamma above them
+  function automatic int evaluator_bits(input int kes_pe);
+    return kes_pe == FullArrayElements ? SymbolWidth * Correctable : SymbolWidth * SyndromeCount;
+  endfunction
+
   // DECODER LATENCY
   parameter int SyndromeLatency = 1;                 // last beat to synd_valid
   parameter int SolverLatency = SyndromeCount + 1;   // synd_valid to kes_done

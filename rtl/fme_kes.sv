@@ -4,20 +4,26 @@ module fme_kes
 #(
   parameter int KES_PE = 46
 ) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
-  input  logic         synd_valid,
-  input  logic [299:0] syndromes,
-  output logic         kes_done,
-  output logic [159:0] lambda,      // Lambda_j in bits 10j+9:10j
-  output logic [149:0] omega,       // modified evaluator, same layout
-  output logic [4:0]   kes_length   // L
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
+  input  logic                              synd_valid,
+  input  logic [299:0]                      syndromes,
+  output logic                              kes_done,
+  output logic [159:0]                      lambda,      // Lambda_j in bits 10j+9:10j
+  output logic [evaluator_bits(KES_PE)-1:0] evaluator,   // see RESULTS
+  output logic [4:0]                        kes_length   // L
 );
 
-  // The array is the 3t+1 form, which needs KES_PE = 46.
+  // KES_PE = 46 builds the 3t+1 array, KES_PE = 31 the 2t+1 array.
+  localparam bit SHORT = KES_PE == ShortArrayElements;
   localparam int GROUP_SIZE = 8;
   localparam int GROUPS = (KES_PE + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  // No module of this name exists, so any other element count stops elaboration.
+  if (KES_PE != FullArrayElements && KES_PE != ShortArrayElements) begin : g_unsupported
+    fme_kes_needs_31_or_46_elements u_unsupported ();
+  end
 
   // ITERATION CONTROL
   logic [4:0] iterations_left;
@@ -126,30 +132,64 @@ module fme_kes
   // PROCESSING ELEMENTS
   // delta_i <- gamma delta_(i+1) + delta_0 theta_i
   // theta_i <- delta_(i+1) on an update, else held
-  gf_t delta [KES_PE + 1];
+  //
+  // In the 2t+1 array delta_i holds coefficient i+r of Lambda S below x^2t and
+  // of Lambda x^2t from there on, and theta_i the same of B. The shift would
+  // carry (B S)_2t-1 into Lambda_0, so theta is cleared as it reaches
+  // coefficient 2t-1, which no discrepancy reads. A token moving down one
+  // element an iteration marks the element to clear.
+  gf_t  delta [KES_PE + 1];
+  logic clear [KES_PE + 1];
 
   assign delta[KES_PE] = '0;
+  assign clear[KES_PE] = 1'b0;
 
   for (genvar i = 0; i < KES_PE; i++) begin : g_pe
     localparam int GROUP = i / GROUP_SIZE;
 
-    gf_t initial_value;
+    gf_t initial_delta;
+    gf_t initial_theta;
     gf_t delta_next;
     gf_t theta;
 
     if (i < SyndromeCount) begin : g_syndrome
-      assign initial_value = syndromes[10*i +: 10];
+      assign initial_delta = syndromes[10*i +: 10];
     end else if (i == KES_PE - 1) begin : g_one
-      assign initial_value = 10'h001;
+      assign initial_delta = 10'h001;
     end else begin : g_zero
-      assign initial_value = '0;
+      assign initial_delta = '0;
+    end
+
+    if (SHORT && i == SyndromeCount - 1) begin : g_theta_cleared
+      assign initial_theta = '0;
+    end else begin : g_theta_loaded
+      assign initial_theta = initial_delta;
+    end
+
+    // clear token
+    if (SHORT && i < SyndromeCount - 1) begin : g_token
+      logic token;
+
+      always_ff @(posedge gated_clk) begin
+        if (synd_valid) begin
+          token <= 1'(i == SyndromeCount - 2);
+        end else begin
+          token <= clear[i+1];
+        end
+      end
+
+      assign clear[i] = token;
+    end else begin : g_no_token
+      assign clear[i] = 1'b0;
     end
 
     assign delta_next = gf_mul_multiples(gamma_multiples[GROUP], delta[i+1]) ^ gf_mul_multiples(delta0_multiples[GROUP], theta);
 
     always_ff @(posedge gated_clk) begin
       if (synd_valid) begin
-        theta <= initial_value;
+        theta <= initial_theta;
+      end else if (clear[i]) begin
+        theta <= '0;
       end else if (group_select[GROUP]) begin
         theta <= delta[i+1];
       end
@@ -164,7 +204,7 @@ module fme_kes
 
       always_ff @(posedge gated_clk) begin
         if (synd_valid) begin
-          delta_register <= initial_value;
+          delta_register <= initial_delta;
         end else begin
           delta_register <= delta_next;
         end
@@ -175,16 +215,31 @@ module fme_kes
   end
 
   // RESULTS
-  // After 2t iterations Lambda sits in elements t to 2t and the evaluator in
-  // elements 0 to t-1. L = (2t - k) / 2, and k is even here.
-  for (genvar j = 0; j <= Correctable; j++) begin : g_lambda
-    assign lambda[10*j +: 10] = delta[Correctable + j];
+  // After 2t iterations the 3t+1 array holds Lambda in elements t to 2t and
+  // the modified evaluator in elements 0 to t-1. The 2t+1 array holds Lambda_j
+  // in element j and B_i in theta_i. B_0 and B_2t are zero whenever L <= t,
+  // so evaluator carries B_1 to B_2t-1 and gamma above them.
+  if (SHORT) begin : g_short_results
+    for (genvar j = 0; j <= Correctable; j++) begin : g_lambda
+      assign lambda[10*j +: 10] = delta[j];
+    end
+
+    for (genvar i = 1; i < SyndromeCount; i++) begin : g_auxiliary
+      assign evaluator[10*(i-1) +: 10] = g_pe[i].theta;
+    end
+
+    assign evaluator[10*(SyndromeCount-1) +: 10] = g_group[0].gamma_copy;
+  end else begin : g_full_results
+    for (genvar j = 0; j <= Correctable; j++) begin : g_lambda
+      assign lambda[10*j +: 10] = delta[Correctable + j];
+    end
+
+    for (genvar j = 0; j < Correctable; j++) begin : g_omega
+      assign evaluator[10*j +: 10] = delta[j];
+    end
   end
 
-  for (genvar j = 0; j < Correctable; j++) begin : g_omega
-    assign omega[10*j +: 10] = delta[j];
-  end
-
+  // L = (2t - k) / 2, and k is even here.
   assign kes_length = 5'(6'(Correctable) - {counter[5], counter[5:1]});
 
 endmodule

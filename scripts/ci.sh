@@ -44,7 +44,7 @@ step model_block python3 model/test_fme.py
 step model_vectors python3 model/gen_cases.py --check
 
 # FUNCTION
-signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench --out build/ci/function
+signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow

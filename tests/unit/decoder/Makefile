@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-ROOT := $(abspath ../../..)
+ROOT ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/decoder/unit
 FLOW_HOME ?= /opt/orfs/flow
 JOBS ?= 4
@@ -21,12 +21,17 @@ VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-SPECIFYI
 all: lint syndrome kes chien decoder
 
 # LINT
+# Both solver forms, KES_PE 46 (3t+1 array) and 31 (2t+1 array)
+FORMS := 46 31
+
 lint:
-	for unit in $(UNITS); do \
-	  verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(CURDIR)/waivers.vlt $(RTL) $(KIT_SEQ) --top-module $$unit || exit 1; \
-	  yosys -q -p "read_liberty -lib $(KIT_SEQ_LIB); read_slang $(RTL) --top $$unit; hierarchy -top $$unit" || exit 1; \
-	done
-	@echo "lint: 3 units clean"
+	for form in $(FORMS); do for unit in $(UNITS); do \
+	  verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(CURDIR)/waivers.vlt $(RTL) $(KIT_SEQ) \
+	    --top-module $$unit $$([ $$unit = fme_syndrome ] || echo -GKES_PE=$$form) || exit 1; \
+	  yosys -q -p "read_liberty -lib $(KIT_SEQ_LIB); read_slang $(RTL) --top $$unit \
+	    $$([ $$unit = fme_syndrome ] || echo -G KES_PE=$$form); hierarchy -top $$unit" || exit 1; \
+	done; done
+	@echo "lint: 3 units clean with KES_PE 46 and 31"
 
 # VECTORS
 $(VECTORS)/counts.hex: reference.py make_vectors.py FORCE
@@ -46,21 +51,30 @@ endef
 syndrome: vectors
 	$(call simulate,syndrome,tb_fme_syndrome,)
 
+# 310 is the smallest DECODE_DELAY of either form, and the top sets 311.
 kes: vectors
-	$(call simulate,kes,tb_fme_kes,)
+	$(call simulate,kes_46,tb_fme_kes,-GKES_PE=46)
+	$(call simulate,kes_31,tb_fme_kes,-GKES_PE=31)
 
 chien: vectors
-	$(call simulate,chien_310,tb_fme_chien,-GDECODE_DELAY=310)
-	$(call simulate,chien_311,tb_fme_chien,-GDECODE_DELAY=311)
+	$(call simulate,chien_46_310,tb_fme_chien,-GKES_PE=46 -GDECODE_DELAY=310)
+	$(call simulate,chien_46_311,tb_fme_chien,-GKES_PE=46 -GDECODE_DELAY=311)
+	$(call simulate,chien_31_310,tb_fme_chien,-GKES_PE=31 -GDECODE_DELAY=310)
+	$(call simulate,chien_31_311,tb_fme_chien,-GKES_PE=31 -GDECODE_DELAY=311)
 
 decoder: vectors
-	$(call simulate,decoder_310,tb_decoder,-GDECODE_DELAY=310)
-	$(call simulate,decoder_311,tb_decoder,-GDECODE_DELAY=311)
+	$(call simulate,decoder_46_310,tb_decoder,-GKES_PE=46 -GDECODE_DELAY=310)
+	$(call simulate,decoder_46_311,tb_decoder,-GKES_PE=46 -GDECODE_DELAY=311)
+	$(call simulate,decoder_31_310,tb_decoder,-GKES_PE=31 -GDECODE_DELAY=310)
+	$(call simulate,decoder_31_311,tb_decoder,-GKES_PE=31 -GDECODE_DELAY=311)
 
 # FOUR-STATE RUN
 # Icarus keeps X, so an output left unknown after reset fails the comparison.
-# It takes about six minutes, so it is not part of all.
+# It takes about six minutes a form, so it is not part of all.
+ICARUS_KES_PE ?= 31
+
 icarus: vectors
-	@mkdir -p $(BUILD)/icarus
-	iverilog -g2012 -s tb_decoder -o $(BUILD)/icarus/sim $(RTL) $(KIT_SEQ) $(CURDIR)/tb_decoder.sv 2> $(BUILD)/icarus/build.log
-	vvp -n $(BUILD)/icarus/sim +vectors=$(VECTORS) | tee $(BUILD)/icarus/run.log
+	@mkdir -p $(BUILD)/icarus_$(ICARUS_KES_PE)
+	iverilog -g2012 -s tb_decoder -Ptb_decoder.KES_PE=$(ICARUS_KES_PE) -o $(BUILD)/icarus_$(ICARUS_KES_PE)/sim \
+	  $(RTL) $(KIT_SEQ) $(CURDIR)/tb_decoder.sv 2> $(BUILD)/icarus_$(ICARUS_KES_PE)/build.log
+	vvp -n $(BUILD)/icarus_$(ICARUS_KES_PE)/sim +vectors=$(VECTORS) | tee $(BUILD)/icarus_$(ICARUS_KES_PE)/run.log

@@ -128,20 +128,27 @@ def build_stream(generator, cases):
 
 # SOLVER AND SEARCH CASES
 def check_solver(syndrome_list):
-    """The RiBM model against textbook Berlekamp-Massey."""
-    solved = rs.ribm(syndrome_list)
+    """Both solver models against textbook Berlekamp-Massey."""
+    full = rs.ribm(syndrome_list)
+    short = rs.short_array(syndrome_list)
     if not any(syndrome_list):
-        assert solved["length"] == 0
-        return solved
+        assert full["length"] == 0 and short["length"] == 0
+        return full, short
     connection, length = rs.berlekamp_massey(syndrome_list)
-    assert solved["length"] == length, "RiBM length differs from BM"
+    for name, solved in (("RiBM", full), ("2t+1 array", short)):
+        assert solved["length"] == length, name + " length differs from BM"
+        if length <= rs.T:
+            scale = solved["lambda"][0]
+            assert scale != 0
+            assert [rs.mul(scale, c) for c in connection[:rs.T + 1]] == solved["lambda"], \
+                name + " locator is not a multiple of the BM locator"
     if length <= rs.T:
-        scale = solved["lambda"][0]
-        assert scale != 0
-        assert [rs.mul(scale, c) for c in connection[:rs.T + 1]] == solved["lambda"], \
-            "RiBM locator is not a multiple of the BM locator"
         assert not any(connection[rs.T + 1:])
-    return solved
+        # the 2t+1 array's outputs leave out what every correctable result has zero
+        assert not any(short["delta"][rs.T + 1:]), "2t+1 array Lambda above degree t"
+        assert short["theta"][0] == 0 and short["theta"][rs.PARITY] == 0, \
+            "2t+1 array B_0 or B_2t non-zero"
+    return full, short
 
 
 def random_polynomials(generator):
@@ -166,6 +173,26 @@ def random_polynomials(generator):
     return cases
 
 
+def random_auxiliary(generator):
+    """The same kind of search-only cases for the 2t+1 array's outputs."""
+    cases = []
+    for locator, _, length in random_polynomials(generator):
+        auxiliary = [generator.randrange(1024) for _ in range(rs.PARITY - 1)]
+        cases.append((locator, auxiliary, generator.randrange(1, 1024), length))
+    # B^ zero at a root, so that root gets no value
+    roots = generator.sample(range(rs.N), 3)
+    locator = [1]
+    for position in roots:
+        locator = rs.poly_mul(locator, [1, rs.alpha(position)])
+    locator += [0] * (rs.T + 1 - len(locator))
+    auxiliary = [generator.randrange(1024) for _ in range(rs.PARITY - 1)]
+    auxiliary[-1] = 0
+    for i, coefficient in enumerate(auxiliary[:-1], start=1):
+        auxiliary[-1] ^= rs.mul(coefficient, rs.alpha(roots[0] * (rs.PARITY - 1 - i)))
+    cases.append((locator, auxiliary, generator.randrange(1, 1024), 3))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -184,17 +211,29 @@ def main():
         solver_inputs.append([generator.randrange(1024) for _ in range(rs.PARITY)])
     solver_outputs = [check_solver(s) for s in solver_inputs]
 
-    search_cases = []
-    for syndrome_list, (label, word), solved in zip(handed, cases, solver_outputs):
+    # Each form's search cases carry its second result packed as the solver
+    # drives it: Omega_0 to Omega_14, or B_1 to B_29 with gamma above them.
+    search_cases = {46: [], 31: []}
+    for syndrome_list, (label, word), (full, short) in zip(handed, cases, solver_outputs):
         decoded = rs.decode(word)
-        errors, uncorrectable = rs.search(solved["lambda"], solved["omega"], solved["length"])
+        errors, uncorrectable = rs.search(full["lambda"], full["omega"], full["length"])
         assert uncorrectable == decoded["uncorrectable"], label
         assert errors == decoded["errors"], "RiBM Forney scaling differs, " + label
-        search_cases.append((solved["lambda"], solved["omega"], solved["length"],
-                             errors, uncorrectable))
+        search_cases[46].append((full["lambda"], pack(full["omega"], 10), full["length"],
+                                 errors, uncorrectable))
+        errors, uncorrectable = rs.search_auxiliary(short["lambda"], short["auxiliary"],
+                                                    short["gamma"], short["length"])
+        assert uncorrectable == decoded["uncorrectable"], label
+        assert errors == decoded["errors"], "Horiguchi-Koetter value differs from Forney, " + label
+        search_cases[31].append((short["lambda"], pack(short["auxiliary"] + [short["gamma"]], 10),
+                                 short["length"], errors, uncorrectable))
     for locator, omega, length in random_polynomials(generator):
         errors, uncorrectable = rs.search(locator, omega, length)
-        search_cases.append((locator, omega, length, errors, uncorrectable))
+        search_cases[46].append((locator, pack(omega, 10), length, errors, uncorrectable))
+    for locator, auxiliary, gamma, length in random_auxiliary(generator):
+        errors, uncorrectable = rs.search_auxiliary(locator, auxiliary, gamma, length)
+        search_cases[31].append((locator, pack(auxiliary + [gamma], 10), length,
+                                 errors, uncorrectable))
 
     # correctable words must be decoded back to the sent codeword
     outcomes = {}
@@ -239,29 +278,37 @@ def main():
     with open(os.path.join(args.out, "kes_syndromes.hex"), "w") as out:
         for syndrome_list in solver_inputs:
             out.write(hex_line(pack(syndrome_list, 10), 300) + "\n")
-    with open(os.path.join(args.out, "kes_expected.hex"), "w") as out:
-        for solved in solver_outputs:
-            word = (solved["length"] << 310) | (pack(solved["omega"], 10) << 160) \
-                | pack(solved["lambda"], 10)
-            out.write(hex_line(word, 315) + "\n")
-    with open(os.path.join(args.out, "chien_inputs.hex"), "w") as out:
-        for locator, omega, length, _, _ in search_cases:
-            word = (length << 310) | (pack(omega, 10) << 160) | pack(locator, 10)
-            out.write(hex_line(word, 315) + "\n")
-    with open(os.path.join(args.out, "chien_expected.hex"), "w") as out:
-        for _, _, _, errors, uncorrectable in search_cases:
-            for k in range(rs.BEATS):
-                last = int(k == rs.BEATS - 1)
-                value = pack([errors[rs.N - 1 - 2 * k], errors[rs.N - 2 - 2 * k]], 10)
-                out.write(hex_line((last << 21) | ((last & int(uncorrectable)) << 20) | value, 22)
-                          + "\n")
+    # {L, second result, Lambda}, 315 bits for KES_PE 46 and 465 for 31
+    evaluator_bits = {46: 10 * rs.T, 31: 10 * rs.PARITY}
+    results = {46: [(full["lambda"], pack(full["omega"], 10), full["length"])
+                    for full, _ in solver_outputs],
+               31: [(short["lambda"], pack(short["auxiliary"] + [short["gamma"]], 10),
+                     short["length"]) for _, short in solver_outputs]}
+    for form, bits in evaluator_bits.items():
+        width = 165 + bits
+        with open(os.path.join(args.out, "kes_expected_{}.hex".format(form)), "w") as out:
+            for locator, second, length in results[form]:
+                word = (length << (160 + bits)) | (second << 160) | pack(locator, 10)
+                out.write(hex_line(word, width) + "\n")
+        with open(os.path.join(args.out, "chien_inputs_{}.hex".format(form)), "w") as out:
+            for locator, second, length, _, _ in search_cases[form]:
+                word = (length << (160 + bits)) | (second << 160) | pack(locator, 10)
+                out.write(hex_line(word, width) + "\n")
+        with open(os.path.join(args.out, "chien_expected_{}.hex".format(form)), "w") as out:
+            for _, _, _, errors, uncorrectable in search_cases[form]:
+                for k in range(rs.BEATS):
+                    last = int(k == rs.BEATS - 1)
+                    value = pack([errors[rs.N - 1 - 2 * k], errors[rs.N - 2 - 2 * k]], 10)
+                    out.write(hex_line((last << 21) | ((last & int(uncorrectable)) << 20) | value,
+                                       22) + "\n")
     with open(os.path.join(args.out, "counts.hex"), "w") as out:
-        for count in (len(stream), len(handed), len(solver_inputs), len(search_cases)):
+        for count in (len(stream), len(handed), len(solver_inputs), len(search_cases[46]),
+                      len(search_cases[31])):
             out.write(hex_line(count, 32) + "\n")
 
     complete = sum(1 for e in expected if e[0] and e[1])
-    print("{} beats, {} complete codewords, {} solver cases, {} search cases".format(
-        len(stream), complete, len(solver_inputs), len(search_cases)))
+    print("{} beats, {} complete codewords, {} solver cases, {} and {} search cases".format(
+        len(stream), complete, len(solver_inputs), len(search_cases[46]), len(search_cases[31])))
     print("outcomes: " + ", ".join("{} {}".format(k, v) for k, v in sorted(outcomes.items())))
 
 

@@ -86,7 +86,7 @@ def beats(word):
 
 # TEXTBOOK DECODER
 # Berlekamp-Massey, a search over every position and Forney with
-# Omega = S Lambda mod x^30 share no step with the RiBM in the RTL.
+# Omega = S Lambda mod x^30 share no step with either solver array in the RTL.
 def berlekamp_massey(syndrome_list):
     """Connection polynomial C(x) with C(0) = 1, and the register length L."""
     connection = [1] + [0] * PARITY
@@ -187,6 +187,60 @@ def search(locator, omega, length):
         if denominator:
             numerator = mul(alpha(-PARITY * position), evaluate(omega, x_inverse))
             errors[position] = mul(numerator, inv(denominator))
+    return errors, roots != length
+
+
+# 2t+1 ARRAY, AS BUILT
+# The same recursion in 2t+1 elements. theta is cleared as it reaches
+# coefficient 2t-1, at the element that the token marks.
+def short_array(syndrome_list):
+    elements = 2 * T + 1
+    delta = list(syndrome_list) + [1]
+    theta = list(delta)
+    theta[PARITY - 1] = 0
+    token = [int(i == PARITY - 2) for i in range(elements)]
+    gamma = 1
+    k = 0
+    for _ in range(PARITY):
+        above = delta[1:] + [0]
+        following = [mul(gamma, above[i]) ^ mul(delta[0], theta[i])
+                     for i in range(elements)]
+        if delta[0] != 0 and k >= 0:
+            theta = above
+            gamma = delta[0]
+            k = -k - 1
+        else:
+            k += 1
+        theta = [0 if token[i] else theta[i] for i in range(elements)]
+        token = token[1:] + [0]
+        delta = following
+    return {"lambda": delta[:T + 1], "auxiliary": theta[1:PARITY], "gamma": gamma,
+            "length": (PARITY - k) // 2, "delta": delta, "theta": theta}
+
+
+def search_auxiliary(locator, auxiliary, gamma, length):
+    """The search and the Horiguchi-Koetter value for the 2t+1 array's outputs.
+
+    e = gamma Lambda_0 / (B^(X) Lambda_odd(X^-1)) with B^(X) the sum of
+    B_i X^(2t-1-i), zero where that denominator is zero.
+    """
+    errors = [0] * N
+    roots = 0
+    if length > T:
+        return errors, True
+    scale = mul(gamma, locator[0])
+    odd = [c if i % 2 else 0 for i, c in enumerate(locator)]
+    for position in range(N):
+        x_inverse = alpha(-position)
+        if evaluate(locator, x_inverse) != 0:
+            continue
+        roots += 1
+        folded = 0
+        for i, coefficient in enumerate(auxiliary, start=1):
+            folded ^= mul(coefficient, alpha(position * (PARITY - 1 - i)))
+        denominator = mul(evaluate(odd, x_inverse), folded)
+        if denominator:
+            errors[position] = mul(scale, inv(denominator))
     return errors, roots != length
 
 

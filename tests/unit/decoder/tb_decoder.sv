@@ -1,6 +1,9 @@
 // Decoder chain testbench with every beat's error values due DECODE_DELAY cycles after it.
 module tb_decoder;
 
+  import fme_gf_pkg::*;
+
+  parameter int KES_PE = 46;
   parameter int DECODE_DELAY = 311;
 
   localparam int MaxBeats = 1 << 17;
@@ -13,7 +16,7 @@ module tb_decoder;
   logic [299:0] syndromes;
   logic         kes_done;
   logic [159:0] lambda;
-  logic [149:0] omega;
+  logic [evaluator_bits(KES_PE)-1:0] evaluator;
   logic [4:0]   kes_length;
   logic         error_valid;
   logic [19:0]  error_value;
@@ -29,7 +32,9 @@ module tb_decoder;
     .syndromes    (syndromes)
   );
 
-  fme_kes u_kes (
+  fme_kes #(
+    .KES_PE (KES_PE)
+  ) u_kes (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (1'b0),
@@ -37,18 +42,19 @@ module tb_decoder;
     .syndromes  (syndromes),
     .kes_done   (kes_done),
     .lambda     (lambda),
-    .omega      (omega),
+    .evaluator  (evaluator),
     .kes_length (kes_length)
   );
 
   fme_chien #(
+    .KES_PE       (KES_PE),
     .DECODE_DELAY (DECODE_DELAY)
   ) u_chien (
     .clk           (clk),
     .reset         (reset),
     .kes_done      (kes_done),
     .lambda        (lambda),
-    .omega         (omega),
+    .evaluator     (evaluator),
     .kes_length    (kes_length),
     .error_valid   (error_valid),
     .error_value   (error_value),
@@ -60,7 +66,7 @@ module tb_decoder;
 
   // VECTORS
   string       vectors;
-  logic [31:0] counts [4];
+  logic [31:0] counts [5];
   logic [23:0] stream [MaxBeats];
   logic [22:0] expected [MaxBeats];
   int          beat_count;
@@ -131,9 +137,9 @@ module tb_decoder;
       $display("FAIL: only %0d codewords checked", codewords);
       failed++;
     end
-    $display("decoder chain (DECODE_DELAY %0d): %0d codewords, %0d flagged, %0d corrected symbols",
-             DECODE_DELAY, codewords, flagged, corrected_symbols);
-    $display("decoder chain: %0d passed, %0d failed", passed, failed);
+    $display("decoder chain (KES_PE %0d, DECODE_DELAY %0d): %0d codewords, %0d flagged, %0d corrected symbols",
+             KES_PE, DECODE_DELAY, codewords, flagged, corrected_symbols);
+    $display("decoder chain (KES_PE %0d, DECODE_DELAY %0d): %0d passed, %0d failed", KES_PE, DECODE_DELAY, passed, failed);
     if (failed != 0) begin
       $fatal(1, "decoder chain test failed");
     end

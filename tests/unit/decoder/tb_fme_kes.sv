@@ -1,8 +1,15 @@
 // Unit testbench of fme_kes: results, latency, hold and reset.
 module tb_fme_kes;
 
+  import fme_gf_pkg::*;
+
+  parameter int KES_PE = 46;
+
   localparam int MaxCases = 1024;
   localparam int Latency = 31;       // synd_valid to kes_done
+  localparam int EvaluatorBits = evaluator_bits(KES_PE);
+  localparam int ResultBits = 165 + EvaluatorBits;
+  localparam int LastGroup = (KES_PE + 7) / 8 - 1;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
@@ -11,10 +18,12 @@ module tb_fme_kes;
   logic [299:0] syndromes = '0;
   logic         kes_done;
   logic [159:0] lambda;
-  logic [149:0] omega;
+  logic [EvaluatorBits-1:0] evaluator;
   logic [4:0]   kes_length;
 
-  fme_kes dut (
+  fme_kes #(
+    .KES_PE (KES_PE)
+  ) dut (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
@@ -22,7 +31,7 @@ module tb_fme_kes;
     .syndromes  (syndromes),
     .kes_done   (kes_done),
     .lambda     (lambda),
-    .omega      (omega),
+    .evaluator  (evaluator),
     .kes_length (kes_length)
   );
 
@@ -30,9 +39,9 @@ module tb_fme_kes;
 
   // VECTORS
   string        vectors;
-  logic [31:0]  counts [4];
+  logic [31:0]  counts [5];
   logic [299:0] inputs [MaxCases];
-  logic [314:0] expected [MaxCases];
+  logic [ResultBits-1:0] expected [MaxCases];
   int           case_count;
 
   // MONITOR
@@ -42,7 +51,7 @@ module tb_fme_kes;
   int          load_cycle = -1;
   int          current = -1;
   bit          holding = 1'b0;
-  logic [314:0] held;
+  logic [ResultBits-1:0] held;
   int          done_count = 0;
   int          passed = 0;
   int          failed = 0;
@@ -58,15 +67,15 @@ module tb_fme_kes;
         if (current < 0 || cycle != load_cycle + Latency) begin
           $display("FAIL: kes_done at cycle %0d, load at %0d", cycle, load_cycle);
           failed++;
-        end else if ({kes_length, omega, lambda} !== expected[current]) begin
-          $display("FAIL: case %0d result %h, expected %h", current, {kes_length, omega, lambda}, expected[current]);
+        end else if ({kes_length, evaluator, lambda} !== expected[current]) begin
+          $display("FAIL: case %0d result %h, expected %h", current, {kes_length, evaluator, lambda}, expected[current]);
           failed++;
         end else begin
           passed++;
         end
         holding = 1'b1;
-        held = {kes_length, omega, lambda};
-      end else if (holding && {kes_length, omega, lambda} !== held) begin
+        held = {kes_length, evaluator, lambda};
+      end else if (holding && {kes_length, evaluator, lambda} !== held) begin
         $display("FAIL: case %0d result changed at cycle %0d before the next load", current, cycle);
         failed++;
         holding = 1'b0;
@@ -93,7 +102,7 @@ module tb_fme_kes;
 
   // The solver's clock gate must open for reset.
   task automatic check_reset();
-    if (dut.counter !== '0 || dut.g_group[0].select_copy !== 1'b0 || dut.g_group[5].select_copy !== 1'b0) begin
+    if (dut.counter !== '0 || dut.g_group[0].select_copy !== 1'b0 || dut.g_group[LastGroup].select_copy !== 1'b0) begin
       $display("FAIL: solver registers not reset at cycle %0d", cycle);
       failed++;
     end
@@ -109,7 +118,7 @@ module tb_fme_kes;
       $fatal(1, "vector counts out of range");
     end
     $readmemh({vectors, "/kes_syndromes.hex"}, inputs);
-    $readmemh({vectors, "/kes_expected.hex"}, expected);
+    $readmemh($sformatf("%s/kes_expected_%0d.hex", vectors, KES_PE), expected);
 
     repeat (3) next_cycle();
     reset = 1'b0;
@@ -143,7 +152,7 @@ module tb_fme_kes;
       $display("FAIL: %0d kes_done pulses for %0d loads", done_count, case_count);
       failed++;
     end
-    $display("fme_kes: %0d passed, %0d failed", passed, failed);
+    $display("fme_kes (KES_PE %0d): %0d passed, %0d failed", KES_PE, passed, failed);
     if (failed != 0) begin
       $fatal(1, "fme_kes test failed");
     end

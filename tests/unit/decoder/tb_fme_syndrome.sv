@@ -24,7 +24,7 @@ module tb_fme_syndrome;
 
   // VECTORS
   string        vectors;
-  logic [31:0]  counts [4];
+  logic [31:0]  counts [5];
   logic [23:0]  stream [MaxBeats];
   logic [299:0] expected [MaxWords];
   int           beat_count;
