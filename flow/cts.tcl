@@ -5,9 +5,11 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 read_db $build/3_2_detail_place.odb
-read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
 # The builder would put the SRAMs on a tree of their own and clock them about
@@ -24,13 +26,16 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# With insertion delays considered, the builder drives the clock gates from a
+# tree of their own and delays the register tree to match, which costs about
+# 60 ps of insertion. Without them the gates are plain sinks, and they are
+# moved up the tree further below.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 # CLOCK PORT BUFFERS
 # The port's driver would otherwise see the long wire down to the tree's roots
 # and give them a slow edge. A strong buffer right at each clock pin takes it.
-set dbu [$block getDbUnitsPerMicron]
 foreach port {clk pclk} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -39,72 +44,220 @@ foreach port {clk pclk} {
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM takes the leaf net, below its own clock root, whose driver is
-# nearest to its clock pin. A leaf is a net that clocks registers directly.
-proc clock_leaves {root} {
-  set leaves {}
+# TREE WALKS
+# The nets of a tree, from its root down through the builder's buffers, and
+# the clock pins that those nets reach.
+proc tree_nets {root} {
+  set nets {}
   set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set clocks_registers 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
         }
-      } elseif {![string match ICG* $master_name]} {
-        set clocks_registers 1
       }
     }
-    if {$clocks_registers} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-proc net_driver {net} {
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match BUF* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Arrivals are read with the clocks propagated. The SDC measures its port
+# budgets only once the tree is final.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+
+# CLOCK GATES UP THE TREE
+# A gate's own branch adds its delay and two to four buffer levels, about
+# 100 ps for an eye tile and 180 ps for the solver. Each gate therefore moves
+# up to a net of the register tree, so that its registers arrive at the mean
+# of the ungated ones. A buffer of its own stands at the nearest pin of that
+# net and drives the wire to the gate, which keeps the net's load and the
+# gate's edge as they were. The net is chosen by its arrival, with 25 ps for
+# the buffer and 0.3 ps a micron for its wire, among the nets that pass within
+# 80 um. Distance breaks ties, and a net that already feeds a gate counts
+# 10 ps worse.
+set wire_delay 0.3 ;# ps per um of the buffer's wire to the gate
+set gate_buffer_delay 25.0 ;# ps, BUFx16f at SS
+set longest_branch 80.0 ;# um
+set gates {}
+set ungated {}
+foreach iterm [tree_sinks [$block findNet clk]] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend ungated $iterm
+  }
+}
+set target [mean_arrival $ungated]
+puts [format "ungated registers: %d, mean arrival %.1f ps" [llength $ungated] $target]
+
+set taps {}
+foreach net [tree_nets [$block findNet clk]] {
+  set points {}
+  set tap_arrival ""
   foreach iterm [$net getITerms] {
+    lappend points [center [$iterm getInst]]
     if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+      set tap_arrival [late_arrival $iterm]
     }
   }
-  return NULL
+  if {$tap_arrival ne ""} {
+    lappend taps [list $net $tap_arrival $points]
+  }
 }
 
+proc nearest {points x y} {
+  set nearest [list inf 0 0]
+  foreach point $points {
+    lassign $point point_x point_y
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$distance < [lindex $nearest 0]} {
+      set nearest [list $distance $point_x $point_y]
+    }
+  }
+  return $nearest
+}
+
+set fed {}
+set moves {}
+foreach gate $gates {
+  set arrival [late_arrival [$gate findITerm CLK]]
+  set branch [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $arrival}]
+  set wanted [expr {$target - $branch - $gate_buffer_delay}]
+  lassign [center $gate] gate_x gate_y
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net tap_arrival points
+    lassign [nearest $points $gate_x $gate_y] distance x y
+    set distance [expr {$distance / double($dbu)}]
+    if {$distance > $longest_branch} {
+      continue
+    }
+    set reuse [expr {[dict exists $fed [$net getName]] ? [dict get $fed [$net getName]] : 0}]
+    set cost [expr {abs($tap_arrival + $wire_delay * $distance - $wanted) + 0.1 * $distance + 10.0 * $reuse}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $tap_arrival $distance $x $y]
+    }
+  }
+  if {$best_cost == inf} {
+    puts "gate [$gate getName] stays on its leaf"
+    continue
+  }
+  lassign $best net tap_arrival distance x y
+  dict incr fed [$net getName]
+  lappend moves $gate $net $x $y
+  puts [format "gate %s: branch %.1f ps, wanted at %.1f ps, now on %s at %.1f ps, %.0f um away" \
+    [$gate getName] $branch $wanted [$net getName] $tap_arrival $distance]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach {gate net x y} $moves {
+  set buffer [odb::dbInst_create $block $buffer_master [$gate getName]_clock_buffer]
+  set gate_net [odb::dbNet_create $block [$gate getName]_clock]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $gate_net
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $gate_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM takes a leaf net below its own clock root, one that clocks only
+# registers and passes within 30 um of its clock pin, and no two share one.
+# The leaf is chosen as the gates' nets are, by arrival with the new wire and
+# 10 ps for the SRAM's 25 fF clock pin, against the mean of the ungated
+# registers.
+estimate_parasitics -placement
+set taken {}
 foreach {pin root_name} $sram_clocks {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net NULL
-  set best_distance inf
-  foreach leaf [clock_leaves [$block findNet $root_name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} {
+  set best_cost inf
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set leaf 1
+    set driver NULL
+    set points {}
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      lappend points [center [$iterm getInst]]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match BUF* $master_name] || [string match ICG* $master_name]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "NULL" || [$net getName] in $taken} {
       continue
     }
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $leaf
+    set distance [expr {[lindex [nearest $points $pin_x $pin_y] 0] / double($dbu)}]
+    if {$distance > 30.0} {
+      continue
+    }
+    set leaf_arrival [late_arrival $driver]
+    set cost [expr {abs($leaf_arrival + $wire_delay * $distance + 10.0 - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $leaf_arrival $distance]
     }
   }
-  if {$best_net eq "NULL"} {
-    error "no leaf of $root_name for [[$pin getInst] getName]"
+  if {$best_cost == inf} {
+    error "no leaf of $root_name passes near [[$pin getInst] getName]"
   }
-  $pin connect $best_net
-  puts [format "SRAM %s clock on %s, driver %.1f um away" [[$pin getInst] getName] [$best_net getName] \
-    [expr {$best_distance / double($dbu)}]]
+  lassign $best net leaf_arrival distance
+  $pin connect $net
+  lappend taken [$net getName]
+  puts [format "SRAM %s clock on %s at %.1f ps, %.0f um away" [[$pin getInst] getName] [$net getName] \
+    $leaf_arrival $distance]
+}
+
+estimate_parasitics -placement
+foreach gate $gates {
+  puts [format "gate %s clock pin: arrival %.1f ps, slew %.1f ps" [$gate getName] \
+    [late_arrival [$gate findITerm CLK]] [get_property [get_pins [$gate getName]/CLK] slew_max]]
 }
 
 # LEGALIZE THE TREE
@@ -112,7 +265,10 @@ detailed_placement
 
 # PORT BUDGETS
 # With the tree built, the SDC measures the mean clock arrival again and the
-# port delays follow it.
+# port delays follow it. Parasitics come first, so that the register it picks
+# as the reference is near the mean, and are estimated again afterwards for
+# the loads that the SDC sets.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -121,9 +277,10 @@ report_worst_slack -min
 report_clock_tree $reports/4_1_clock_tree_before_repair.txt
 
 # TIMING REPAIR
-# Setup at SS, then hold at FF with a margin. The SRAM inputs need 50 ps of
-# hold, which takes several buffers each.
-repair_timing -setup -verbose
+# Setup at SS, then hold at FF, each with a margin for the step from estimated
+# to extracted parasitics. The SRAM inputs need 50 ps of hold, which takes
+# several buffers each.
+repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose

@@ -4,12 +4,17 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 read_db $build/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl
 set block [ord::get_db_block]
 
 # ROUTED TIMING
+# The parasitics are read before the SDC, which picks its reference register
+# from them, and again after it for the loads that it sets.
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 foreach corner $timing_corners {
   read_spef -corner $corner $build/5_2_route.spef
 }

@@ -5,14 +5,17 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 read_db $build/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source flow/parasitics.tcl
 
 # FILL
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, since decap cells placed after routing can break spacing
+# to the wires above them. Each gap takes the fillers of its neighbours'
+# threshold implant.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -33,10 +36,16 @@ write_verilog -remove_cells $physical_only $build/6_final.v
 
 # FINAL TIMING
 # ASAP7 has one set of extraction rules, so both corners read the same
-# parasitics, each into its own corner.
+# parasitics, each into its own corner. They are read before the SDC, which
+# picks its reference register from them, and again after it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 foreach corner $timing_corners {
   read_spef -corner $corner $build/6_final.spef
 }

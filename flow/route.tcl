@@ -5,9 +5,10 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 read_db $build/4_1_cts.odb
+source flow/parasitics.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source flow/parasitics.tcl
 
 # GLOBAL ROUTE
 # M2 and M3 carry the cells' pin access and the rails' vias, so less of their
@@ -28,8 +29,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

@@ -3,11 +3,9 @@ set build $::env(FLOW_BUILD)
 set views $build/views
 set func_sdc constraints/func.sdc
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLIST
 # Without a corner this session writes the views that every corner shares.
 if {![info exists ::env(VIEW_CORNER)]} {
-  set timing_corners ss
-  source flow/backend_corners.tcl
   read_db $build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/amorgos_fme.lef
   set physical_only {}
@@ -19,9 +17,6 @@ if {![info exists ::env(VIEW_CORNER)]} {
     }
   }
   write_verilog -remove_cells $physical_only $views/amorgos_fme.v
-  set ::clock_tree_built 1
-  read_sdc $func_sdc
-  write_sdc -no_timestamp $views/amorgos_fme.sdc
   exit
 }
 
@@ -48,15 +43,23 @@ proc ::sta::set_driving_cell {args} {
 }
 rename ::set_driving_cell ""
 interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
-set ::clock_tree_built 1
-read_sdc $func_sdc
 
 # PARASITICS AND TIMING MODEL
+# The parasitics are read before the SDC, which picks its reference register
+# from them, and again after it for the loads that it sets.
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/amorgos_fme_$timing_corners.spef
 read_spef $views/amorgos_fme_$timing_corners.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $views/amorgos_fme_$timing_corners.spef
 report_worst_slack -max
 report_worst_slack -min
+# The hand-off SDC is the functional mode as the models were timed, so its
+# clock ports have no driver either.
+if {$timing_corners eq "ss"} {
+  write_sdc -no_timestamp $views/amorgos_fme.sdc
+}
 write_timing_model -library_name amorgos_fme_$timing_corners -cell_name amorgos_fme $views/amorgos_fme_$timing_corners.lib
