@@ -48,7 +48,9 @@ signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench,cove
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
+signoff_step early run signoff/amorgos_fme.toml --early build/flow/3_1_global_place.odb --out build/ci/early
 step floorplan_check make check-floorplan
+step floorplan_check_fails make test-check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
