@@ -139,3 +139,21 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+include scripts/checks.mk
+
+# SIGN-OFF
+# The whole run, then the project's own checks on the final layout. Both run
+# even when the first fails, and either failing fails the target.
+SIGNOFF_OUT := build/signoff/amorgos_fme
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff
+signoff: finish views
+	status=0; \
+	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	spef=$(SIGNOFF_OUT)/parasitics/SS.spef; \
+	$(MAKE) --no-print-directory checks SHIFT_SPEF=$$spef CLOCK_SPEF=$$spef \
+	  SCAN_CHAINS=$(BUILD)/logs/3_1_global_place.log || status=1; \
+	exit $$status
