@@ -106,12 +106,16 @@ requirement or a sign-off check is at risk, low otherwise.
      - Budgeted in the channels and in the image write path.
      - hold at FF on SRAM pins in the first routed run
    * - R-1
-     - With ``scan_en`` held at 1 in sign-off, a scan hop into a gated flop could
-       go untimed if the timer saw no clock there, and a hold miss would pass.
+     - With ``scan_en`` held at 1 in sign-off, the timer passes no edge through
+       the ICGs, so the 1,092 scan flops behind the solver and tile gates could go
+       untimed in shift and a hold miss there would pass.
      - medium
-     - To be settled on the routed block: a script times shift with ``scan_en``
-       free at SS and FF and fails on any unclocked scan flop or hold miss.
-     - not built yet (routed block)
+     - ``scripts/shift_timing.tcl`` times shift on the routed, extracted block
+       with ``scan_en`` free at SS and FF with 5% OCV, and fails on any hold miss
+       at an SI pin or any scan flop without a clock. It counts the flops that
+       have no edge with ``scan_en`` at 1.
+     - ``make checks``: 6,394 of 6,394 SI pins timed, worst hold +6.7 ps at FF
+       (run r06)
    * - R-2
      - Asynchronously asserted reset outputs reach D-input logic and clock-gate
        enables at different times, so a write can complete as a success across a

@@ -1,10 +1,14 @@
 include = "signoff/amorgos_fme.limits.toml"
 design = "design.json"
 
+# The flow's outputs, or a copy of them given by -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -99,3 +103,19 @@ reason = "APB handshake: the request level from pclk and the acknowledge level b
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_regs.response_rdata", "u_regs.response_error"]
 reason = "address, data and response held stable while the handshake level that qualifies them is synchronized"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32 bits at word addresses, so the byte offset within a word is ignored, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[14]", "apb_wdata[15]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register field holds these bits of a write; they read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the front end takes a transfer in its setup cycle and completes it at the earliest in the next one, which the protocol makes an access cycle, so the access phase needs no decoding"
