@@ -12,29 +12,41 @@ along a chain of abutted instances. Configuration is over APB.
 
 ![placed block](runs/r04_placed.png)
 
-The picture is the placed block (run r04): the record SRAMs on the north-west,
+The picture is the placed block: the record SRAMs on the north-west,
 the eye tiles on the north-east, the monitor keep-out as the dark square on the
 vertical midline.
 
-**Status: not signed off.** The block is synthesized, scan-replaced, floorplanned
-and placed. The function checks pass. The clock tree, routing, GDS and a whole
-sign-off run are the next work, and the open items are in `signoff/pending`.
+**Status: not signed off.** The block has been routed to GDS and through one
+whole sign-off run (run r06). Every timing, clock, layout and deck check passed
+there. The run failed on unread APB inputs, which are now listed with their
+reasons, and on the missing record of its figures. The open items are in
+`signoff/pending`.
 
 ## Targets and results
 
+Figures from run r06 (`KES_PE` = 31, the RTL of commit `0cecfd9`), unless
+named otherwise. Run r06 was routed before the power-grid change of run r08,
+so the committed grid script differs from the one that made it. Figures
+that involve the SRAMs rest on their typical-only views and are estimates.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS | 888.9 ps | placed WNS +18 ps, TNS 0 (ideal clocks, estimated wires, 5% OCV, 27 ps) | r04, commit of this README |
-| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | bench workload run |
-| latency | at most 320, no spread | 316 in every run (`bench_latency_cycles`) | bench |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at `KES_PE` = 31 | r03 |
-| SLVT share | at most 32% | 15.6% of cells (synthesized netlist) | r03 |
-| utilization | 52% at start | see r04 | r04 |
-| clock insertion at SS | at most 350 ps | 290 ps after the tree, skew 64 ps (estimate, before routing) | back-end run, not yet recorded |
-| static IR drop | 2% per rail, 1% for the block | not yet measured on a routed block | |
-| coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passes | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS | not run whole | |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +7.0 ps (func and shift, extracted) | r06, sign-off `slack` |
+| hold at FF | 8 ps uncertainty | hold slack +0.8 ps, at an SRAM address input (estimate) | r06, sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | bench, workload run |
+| latency | at most 320, no spread | 316 in every run | bench |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03 |
+| SLVT share | at most 32% | 9.2% of the final netlist's cells | r06, `make checks` |
+| clock insertion at SS | at most 350 ps | 287 ps latest sink, late derate | r06, `make checks` |
+| clock skew | within 80 ps | 54 ps at SS, 53 ps at FF, SRAM clock pins included | r06, `make checks` |
+| utilization | 52% at the floorplan | 54% of the core after routing | r06 |
+| static IR drop | 2% per rail; 1% designed for the block | 1.06% (7.4 mV) | r06, sign-off `ir` |
+| power | | 46.9 mW on the workload | r06, sign-off `power` |
+| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r06 |
+| shift hold behind clock gates | none | 6,394 of 6,394 SI pins timed, worst +6.7 ps at FF | r06, `make checks` |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r06 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r06 |
+| sign-off | SIGNOFF PASS | FAIL: `structure` (since listed), `record` | r06 |
 
 ## Layout of the repository
 
