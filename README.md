@@ -16,11 +16,12 @@ The picture is the placed block: the record SRAMs on the north-west,
 the eye tiles on the north-east, the monitor keep-out as the dark square on the
 vertical midline.
 
-**Status: not signed off.** The block has been routed to GDS and through one
-whole sign-off run (run r06). Every timing, clock, layout and deck check passed
-there. The run failed on unread APB inputs, which are now listed with their
-reasons, and on the missing record of its figures. The open items are in
-`signoff/pending`.
+**Status: not signed off.** The block has been routed to GDS, and the whole
+sign-off run on that layout gave SIGNOFF PASS with every own check passing
+(run r09). The project is signed off only when `make signoff` does the same
+from a clean checkout, which has not been run yet. The open items are in
+`signoff/pending`: that run, the grid's 1% design share of static drop (1.06%
+measured), and the two hand-off checks of the Liberty views.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | shift hold behind clock gates | none | 6,394 of 6,394 SI pins timed, worst +6.7 ps at FF | r06, `make checks` |
 | coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r06 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r06 |
-| sign-off | SIGNOFF PASS | FAIL: `structure` (since listed), `record` | r06 |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS on the r06 layout, 28 checks; clean rebuild not run | r09 |
 
 ## Layout of the repository
 
