@@ -254,6 +254,7 @@ foreach {pin root_name} $sram_clocks {
     $leaf_arrival $distance]
 }
 
+# GATE CLOCK PINS
 estimate_parasitics -placement
 foreach gate $gates {
   puts [format "gate %s clock pin: arrival %.1f ps, slew %.1f ps" [$gate getName] \

@@ -1,7 +1,9 @@
 # STATIC DROP ESTIMATE
 # Typical corner, as sign-off judges it, with the SRAM powers of the
 # specification added to the macros and every M7 strap taken as a supply pin.
-# Cell activity is the timer's default, so the figure is an estimate.
+# Until the workload gives real activity, every net toggles in a fifth of the
+# cycles. The timer's own propagation through the XOR trees of the decoder
+# gave single gates 0.1 mW, which no workload reaches.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -17,6 +19,8 @@ read_db $::env(IR_DB)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
+
+set_power_activity -global -activity 0.2
 
 set sram_watts {fakeram_256x128 2.5e-3 fakeram_256x64 1.2e-3 fakeram7_256x32 0.8e-3}
 foreach inst [[ord::get_db_block] getInsts] {

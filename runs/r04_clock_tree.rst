@@ -81,4 +81,4 @@ Unchecked here
 
 The figures are estimates before routing. The routed figures, and the
 project's own clock check on the final layout, are in the record of the first
-routed run.
+routed block through sign-off.
