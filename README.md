@@ -10,7 +10,7 @@ follow the decoder's outcome, keeps a 64 x 64 image of the UIs the decoder
 changed in four SRAM tiles, and passes one 64-bit summary record per codeword
 along a chain of abutted instances. Configuration is over APB.
 
-![placed block](runs/r04_placed.png)
+![placed block](runs/r07_placement.png)
 
 The picture is the placed block: the record SRAMs on the north-west,
 the eye tiles on the north-east, the monitor keep-out as the dark square on the
