@@ -578,6 +578,14 @@ mostly the 30 hexagon tests a cycle) and the image queues (about 11,300) are
 larger than the first estimates. Hold repair at the 614 SRAM inputs adds about
 2,000 to 3,000 buffers after synthesis, outside these figures.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0cecfd9`` (``KES_PE`` = 31), the RTL of the first
+routed block, on which the whole sign-off run passed. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded with
+it.
+
 Verification
 ------------
 

@@ -23,6 +23,9 @@ from a clean checkout, which has not been run yet. The open items are in
 `signoff/pending`: that run, the grid's 1% design share of static drop (1.06%
 measured), and the two hand-off checks of the Liberty views.
 
+The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
+a report, a review or a failing test.
+
 ## Targets and results
 
 Figures from run r06 (`KES_PE` = 31, the RTL of commit `0cecfd9`), unless
