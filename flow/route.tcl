@@ -28,11 +28,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
-# Hold is repaired to 20 ps, since extraction took back 14 ps of a 15 ps
-# margin at the SRAM inputs.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

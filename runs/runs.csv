@@ -6,3 +6,8 @@ r07_placement,detailed placement,+12.3,0,not measured,0.062,not routed,15376,,"K
 r07_placement,detailed placement,+18.3,0,not measured,0.113,not routed,14615,64170,"KES_PE 31; cells at synthesis; all checks pass; early sign-off PARTIAL with 5 of 5 groups passed"
 r08_power_grid,detailed placement,+18.3,0,not measured,0.113,not routed,14615,64170,"drop estimate at activity 0.2, macro M5 at 1.08 um: 1.74% worst at the solver clock gate before the tree, 0.87% at record C"
 r08_power_grid,detailed placement,+18.3,0,not measured,0.188,not routed,14615,64170,"M7 straps at 10.8 um: 1.63% at the solver clock gate, 0.34% elsewhere, record C 0.31%"
+r04_clock_tree,clock tree,+11.9,0,+9.9,not routed,not routed,15003,,"KES_PE 31; gates up the tree, port buffers; SS insertion mean 244 ps, latest 285 ps, skew 56 ps (placement parasitics); 2,638 hold buffers"
+r05_first_routing,detailed route,+9.9,0,-2.1,0,0,15753,,"KES_PE 46; flow constraints, extracted; reference register picked before parasitics in every stage"
+r05_first_routing,ECO,+9.7,0,+5.2,0,0,15754,,"KES_PE 46; 13 hold buffers at record C, 26 nets rerouted, 0 violations"
+r06_routed_signoff,global route,+10.7,0,+14.9,0,not routed,15083,,"KES_PE 31; 1,081 hold buffers; estimated from global routes"
+r06_routed_signoff,sign-off,+7.0,0,+0.8,0,0,15083,66329,"ECO found nothing; SS insertion mean 232 ps, skew 44 ps; sign-off FAIL on unread inputs and the missing record row only"
