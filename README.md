@@ -84,7 +84,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), and the floorplan and scan
 check (`make check-floorplan`), and closes with a passed/failed count.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
+`make signoff` builds every stage to GDS and the views, ECO included, runs the
+whole sign-off and then the own checks, and takes about two hours on six
+threads. Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
+`make cts`, `make route`, `make eco`, `make finish`, `make views`,
 `make early` (sign-off's early check on the placed database), and the own
 checks of `scripts/checks.mk` (`make -f scripts/checks.mk checks`,
 `test-checks` for their bad inputs). Each stage reruns when the content of its
