@@ -11,3 +11,5 @@ r05_first_routing,detailed route,+9.9,0,-2.1,0,0,15753,,"KES_PE 46; flow constra
 r05_first_routing,ECO,+9.7,0,+5.2,0,0,15754,,"KES_PE 46; 13 hold buffers at record C, 26 nets rerouted, 0 violations"
 r06_routed_signoff,global route,+10.7,0,+14.9,0,not routed,15083,,"KES_PE 31; 1,081 hold buffers; estimated from global routes"
 r06_routed_signoff,sign-off,+7.0,0,+0.8,0,0,15083,66329,"ECO found nothing; SS insertion mean 232 ps, skew 44 ps; sign-off FAIL on unread inputs and the missing record row only"
+r10_routed_denser_grid,global route,+10.4,0,+8.6,0,not routed,15082,,"grid of r08; 1,073 hold buffers; a first try at a 20 ps hold margin took 3,420 and was stopped"
+r10_routed_denser_grid,sign-off,+17.5,0,+1.6,0,0,15082,66319,"timing, layout and decks only, all pass; drop 0.60%; SS insertion mean 229 ps, skew 45 ps"

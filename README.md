@@ -20,8 +20,9 @@ vertical midline.
 sign-off run on that layout gave SIGNOFF PASS with every own check passing
 (run r09). The project is signed off only when `make signoff` does the same
 from a clean checkout, which has not been run yet. The open items are in
-`signoff/pending`: that run, the grid's 1% design share of static drop (1.06%
-measured), and the two hand-off checks of the Liberty views.
+`signoff/pending`: that run and the two hand-off checks of the Liberty views.
+The denser grid of run r08 was routed in run r10 (drop 0.60%, setup +17.5 ps,
+hold +1.6 ps), where only the timing, layout and deck groups were run.
 
 The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -44,7 +45,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | clock insertion at SS | at most 350 ps | 287 ps latest sink, late derate | r06, `make checks` |
 | clock skew | within 80 ps | 54 ps at SS, 53 ps at FF, SRAM clock pins included | r06, `make checks` |
 | utilization | 52% at the floorplan | 54% of the core after routing | r06 |
-| static IR drop | 2% per rail; 1% designed for the block | 1.06% (7.4 mV) | r06, sign-off `ir` |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% on the denser grid (1.06% on r06) | r10, sign-off `ir` |
 | power | | 46.9 mW on the workload | r06, sign-off `power` |
 | DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r06 |
 | shift hold behind clock gates | none | 6,394 of 6,394 SI pins timed, worst +6.7 ps at FF | r06, `make checks` |
