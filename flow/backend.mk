@@ -77,7 +77,9 @@ $(VIEW_FILES) &: $(BUILD)/stamps/views
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views_abstract,flow/views.tcl)
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl; \
+	  for step in slews model; do \
+	    VIEW_CORNER=$$corner VIEW_STEP=$$step $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/views_$${corner}_$$step.log flow/views.tcl || exit 1; \
+	  done; \
 	done
 
 views: $(VIEW_FILES)

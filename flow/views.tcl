@@ -22,43 +22,62 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
 # ONE CORNER
 # With several corners loaded, every timing model would get the slow corner's
-# clock-to-output, so each corner has a session of its own.
+# clock-to-output, so each corner has sessions of its own.
 set timing_corners $::env(VIEW_CORNER)
 source flow/backend_corners.tcl
 read_db $build/6_final.odb
+set spef $views/amorgos_fme_$timing_corners.spef
+set slews $views/input_slews_$timing_corners.tcl
 
-# CLOCK PORTS WITHOUT A DRIVER
-# The timing model counts the clock port's driving cell into every arc, and
-# the chip's clock tree drives the pin instead. The SDC's drivers therefore
-# skip the clock ports in this session.
-rename ::sta::set_driving_cell ::sta::set_driving_cell_on_ports
-proc ::sta::set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_name $port] ni {clk pclk}} {
-      lappend ports $port
+# INPUT SLEWS
+# The timing model counts a port's driving cell and load into every arc, where
+# the chip's own netlist drives and loads the pins. The first session times the
+# SDC's drivers through each input's net and keeps only the slews that they
+# give, since the setup and hold arcs are written for one input slew.
+if {$::env(VIEW_STEP) eq "slews"} {
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  read_spef $spef
+  report_worst_slack -max
+  set channel [open $slews w]
+  foreach port [all_inputs -no_clocks] {
+    foreach side {min max} {
+      puts $channel [format "set_input_transition -%s %.2f \[get_ports {%s}\]" $side \
+        [get_property $port slew_$side] [get_full_name $port]]
     }
   }
-  ::sta::set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+  close $channel
+  exit
 }
-rename ::set_driving_cell ""
-interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
 
-# PARASITICS AND TIMING MODEL
+# PORTS WITHOUT DRIVERS AND LOADS
+foreach command {set_driving_cell set_load} {
+  proc ::sta::$command {args} {}
+  rename ::$command ""
+  interp alias {} ::$command {} ::sta::$command
+}
+
+# TIMING MODEL
 # The parasitics are read before the SDC, which picks its reference register
-# from them, and again after it for the loads that it sets.
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/amorgos_fme_$timing_corners.spef
-read_spef $views/amorgos_fme_$timing_corners.spef
+# from them, and again after it.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_spef $views/amorgos_fme_$timing_corners.spef
+source $slews
+# The resets are asserted asynchronously and released through synchronizers.
+# Their bound in the SDC is a path delay from the pin, which the model would
+# turn into setup arcs, so the models carry no arcs for them.
+set_false_path -from [get_ports {rst_n presetn}]
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 # The hand-off SDC is the functional mode as the models were timed, so its
-# clock ports have no driver either.
+# ports have no drivers or loads either.
 if {$timing_corners eq "ss"} {
   write_sdc -no_timestamp $views/amorgos_fme.sdc
 }

@@ -17,10 +17,20 @@ SHIFT_SDC ?= constraints/shift.sdc
 CLOCK_DB ?= build/flow/6_final.odb
 CLOCK_SPEF ?= build/flow/6_final.spef
 CLOCK_SDC ?= constraints/func.sdc
+CHECK_STA = timeout $(CHECK_TIMEOUT) sta -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree test-checks
+VIEWS_DIR ?= build/flow/views
+VIEWS_DB ?= build/flow/6_final.odb
+VIEWS_SDC ?= scripts/port_timing.sdc
+VIEWS_CORNERS ?= ss tt ff
+VIEWS_SPEF_ss ?= $(VIEWS_DIR)/amorgos_fme_ss.spef
+VIEWS_SPEF_tt ?= $(VIEWS_DIR)/amorgos_fme_tt.spef
+VIEWS_SPEF_ff ?= $(VIEWS_DIR)/amorgos_fme_ff.spef
+HOP_CORNERS ?= ss ff
 
-checks: check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree
+.PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop test-checks
+
+checks: check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
@@ -57,6 +67,38 @@ check-clock-tree:
 	done; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Each corner's model is timed against the routed block with the same port
+# constraints, and every port's setup and hold slack must agree within 10 ps.
+check-views:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in ss) spef=$(VIEWS_SPEF_ss);; tt) spef=$(VIEWS_SPEF_tt);; ff) spef=$(VIEWS_SPEF_ff);; esac; \
+	  table=$(CHECKS_BUILD)/views_$$corner; \
+	  PORT_SOURCE=block PORT_CORNER=$$corner PORT_SDC=$(VIEWS_SDC) PORT_DB=$(VIEWS_DB) PORT_SPEF=$$spef \
+	    PORT_OUT=$$table.block FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/port_timing.tcl >$$table.block.log 2>&1; \
+	  grep -E '^(parasitics|FAIL)' $$table.block.log || true; \
+	  PORT_SOURCE=model PORT_CORNER=$$corner PORT_SDC=$(VIEWS_SDC) PORT_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib \
+	    PORT_OUT=$$table.model FLOW_HOME=$(FLOW_HOME) $(CHECK_STA) scripts/port_timing.tcl >$$table.model.log 2>&1; \
+	  grep -E '^FAIL' $$table.model.log || true; \
+	  python3 scripts/compare_port_timing.py $$table.block $$table.model --corner $$corner || status=1; \
+	done; \
+	exit $$status
+
+# Two abutted instances, timed from the models, must meet the chain hop.
+check-hop:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in $(HOP_CORNERS); do \
+	  log=$(CHECKS_BUILD)/chain_hop_$$corner.log; \
+	  HOP_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib HOP_CORNER=$$corner HOP_OUT=$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_STA) scripts/chain_hop.tcl >$$log 2>&1 || status=1; \
+	  grep -E '^(ss|tt|ff) (setup|hold):|FAIL|PASS' $$log || true; \
+	  grep -q '^PASS chain_hop' $$log || status=1; \
+	done; \
+	exit $$status
+
 # BAD CASES
 # Every check must fail on its case under tests/cases/checks, and with the
 # figure it exists for, not because it could not run. The placed databases for
@@ -71,7 +113,7 @@ endef
 
 test-checks:
 	@mkdir -p $(CHECK_CASES)
-	for design in clock_skewed shift_gated; do \
+	for design in clock_skewed shift_gated chain_slow; do \
 	  CASE_NETLIST=tests/cases/checks/$$design.v CASE_TOP=$$design CASE_OUT=$(CHECK_CASES)/$$design.odb \
 	    FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) tests/cases/checks/case_db.tcl >$(CHECK_CASES)/$$design.make.log 2>&1; \
 	done
@@ -84,4 +126,16 @@ test-checks:
 	  SHIFT_DB=$(CHECK_CASES)/shift_gated.odb SHIFT_SPEF= SHIFT_SDC=tests/cases/checks/shift_gated.sdc,FAIL shift_timing: (ff hold|ff.*unclocked))
 	$(call expect_failure,clock_tree,$(CHECKS_MAKE) check-clock-tree CHECKS_BUILD=$(CHECK_CASES) \
 	  CLOCK_DB=$(CHECK_CASES)/clock_skewed.odb CLOCK_SPEF= CLOCK_SDC=tests/cases/checks/clock_skewed.sdc,FAIL clock_tree: (ss insertion|ss skew|ff skew))
+	# The swapped view is the fast corner's model filed as the slow one.
+	mkdir -p $(CHECK_CASES)/views_swapped $(CHECK_CASES)/views_slow
+	for case in views_swapped:ff views_slow:ss; do \
+	  CASE_DB=$(CHECK_CASES)/chain_slow.odb CASE_CORNER=$${case#*:} CASE_SDC=tests/cases/checks/chain_slow.sdc \
+	    CASE_LIB=$(CHECK_CASES)/$${case%:*}/amorgos_fme_ss.lib FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) tests/cases/checks/case_model.tcl >$(CHECK_CASES)/$${case%:*}.make.log 2>&1; \
+	done
+	$(call expect_failure,views,$(CHECKS_MAKE) check-views CHECKS_BUILD=$(CHECK_CASES) VIEWS_CORNERS=ss \
+	  VIEWS_DB=$(CHECK_CASES)/chain_slow.odb VIEWS_SPEF_ss= VIEWS_SDC=tests/cases/checks/chain_slow_ports.sdc \
+	  VIEWS_DIR=$(CHECK_CASES)/views_swapped,FAIL views_timing: ss chain_out_valid max)
+	$(call expect_failure,hop,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ss \
+	  VIEWS_DIR=$(CHECK_CASES)/views_slow,FAIL chain_hop: ss setup)
 	@echo "every check failed on its bad case with its figure"

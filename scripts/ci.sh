@@ -51,6 +51,7 @@ step flow make ci-flow
 signoff_step early run signoff/amorgos_fme.toml --early build/flow/3_1_global_place.odb --out build/ci/early
 step floorplan_check make check-floorplan
 step floorplan_check_fails make test-check-floorplan
+step own_checks_fail make test-checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,108 @@
+# Environment: HOP_LIB (a timing model of amorgos_fme), HOP_CORNER (ss, tt or
+# ff), FLOW_HOME. Times the summary chain between two abutted instances.
+proc fail_check {message} {
+  puts "FAIL chain_hop: $message"
+  exit 1
+}
+
+set lib_file [expr {[info exists ::env(HOP_LIB)] ? $::env(HOP_LIB) : ""}]
+set corner [expr {[info exists ::env(HOP_CORNER)] ? $::env(HOP_CORNER) : ""}]
+if {$lib_file eq "" || ![file readable $lib_file]} {
+  fail_check "cannot read '$lib_file'"
+}
+if {$corner ni {ss tt ff}} {
+  fail_check "HOP_CORNER must be ss, tt or ff, not '$corner'"
+}
+
+# LIBRARIES
+# Standalone sta has no message suppression.
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {args} {}
+}
+set timing_corners $corner
+source flow/backend_corners.tcl
+read_liberty $lib_file
+set cell [lindex [get_lib_cells -quiet */amorgos_fme] 0]
+if {$cell eq ""} {
+  fail_check "no cell amorgos_fme in $lib_file"
+}
+
+# TWO ABUTTED INSTANCES
+# The west instance's chain outputs drive the east instance's chain inputs
+# directly, since the pins meet at the shared edge. Both clock pins hang on one
+# clock port, and every other pin is left open.
+set chain_width 0
+set ports [$cell liberty_port_iterator]
+while {[$ports has_next]} {
+  set port [$ports next]
+  if {[get_name $port] eq "chain_out_data" && [$port is_bus]} {
+    set members [$port member_iterator]
+    while {[$members has_next]} {
+      $members next
+      incr chain_width
+    }
+    $members finish
+  }
+}
+$ports finish
+if {$chain_width == 0} {
+  fail_check "the model has no chain_out_data bus"
+}
+set range "\[[expr {$chain_width - 1}]:0\]"
+set wrapper [file rootname [file tail $lib_file]]_hop.v
+if {[info exists ::env(HOP_OUT)]} {
+  set wrapper $::env(HOP_OUT)/$wrapper
+}
+set channel [open $wrapper w]
+puts $channel "module chain_pair (clk);
+  input clk;
+  wire hop_valid;
+  wire $range hop_data;
+  amorgos_fme u_west (.clk(clk), .chain_out_valid(hop_valid), .chain_out_data(hop_data));
+  amorgos_fme u_east (.clk(clk), .chain_in_valid(hop_valid), .chain_in_data(hop_data));
+endmodule"
+close $channel
+read_verilog $wrapper
+link_design chain_pair
+
+# CHIP CONSTRAINTS
+# The chip's clock reaches both instances at the same time, and its margins
+# and derates are those the block was closed with.
+create_clock -name clk -period 888.9 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+
+# HOP
+set hop_pins [get_pins -quiet {u_east/chain_in_valid u_east/chain_in_data*}]
+if {[llength $hop_pins] != $chain_width + 1} {
+  fail_check "found [llength $hop_pins] chain inputs on u_east, expected [expr {$chain_width + 1}]"
+}
+set failures 0
+foreach side {max min} {
+  set ends [find_timing_paths -from [get_pins u_west/clk] -to $hop_pins -path_delay $side \
+    -group_path_count [expr {$chain_width + 1}] -endpoint_path_count 1]
+  if {[llength $ends] != $chain_width + 1} {
+    fail_check "$corner $side: [llength $ends] of [expr {$chain_width + 1}] hop bits are timed"
+  }
+  set worst ""
+  foreach path_end $ends {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [[$path_end path] pin]] $path_end]
+    }
+  }
+  set check [dict get {max setup min hold} $side]
+  puts [format "%s %s: worst slack %.1f ps at %s over %d bits" $corner $check [lindex $worst 0] [lindex $worst 1] [llength $ends]]
+  report_checks -from [get_pins u_west/clk] -to [get_pins [lindex $worst 1]] -path_delay $side -format full_clock_expanded
+  if {[lindex $worst 0] < 0} {
+    puts [format "FAIL chain_hop: %s %s slack %.1f ps at %s" $corner $check [lindex $worst 0] [lindex $worst 1]]
+    incr failures
+  }
+}
+if {$failures > 0} {
+  exit 1
+}
+puts "PASS chain_hop: $corner"

@@ -1,0 +1,5 @@
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_input_delay -clock clk 0 [get_ports chain_in_*]
+set_output_delay -clock clk 0 [get_ports chain_out_*]

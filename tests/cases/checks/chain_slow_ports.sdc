@@ -1,0 +1,7 @@
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+set_input_delay -clock clk 0 [get_ports chain_in_*]
+set_output_delay -clock clk 0 [get_ports chain_out_*]
