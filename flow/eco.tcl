@@ -18,11 +18,14 @@ read_sdc $::env(FLOW_SDC)
 foreach corner $timing_corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
+# Hold inside the block reads a few ps worse in the chip's flat timing than in
+# the block alone, so the ECO also repairs hold slack below a margin.
+set hold_margin 8.0 ;# ps
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "routed: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts "nothing fails, so the routed database passes on unchanged"
+if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin} {
+  puts "nothing fails or lies within the hold margin, so the routed database passes on unchanged"
   write_db $build/5_3_eco.odb
   exit
 }
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move in legalization.
 set locked {}
