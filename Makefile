@@ -154,6 +154,7 @@ signoff: finish views
 	status=0; \
 	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	spef=$(SIGNOFF_OUT)/parasitics/SS.spef; \
-	$(MAKE) --no-print-directory checks SHIFT_SPEF=$$spef CLOCK_SPEF=$$spef \
+	$(MAKE) -k --no-print-directory checks SHIFT_SPEF=$$spef CLOCK_SPEF=$$spef \
+	  VIEWS_SPEF_ss=$$spef VIEWS_SPEF_ff=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	  SCAN_CHAINS=$(BUILD)/logs/3_1_global_place.log || status=1; \
 	exit $$status

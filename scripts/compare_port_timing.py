@@ -44,7 +44,7 @@ def main():
     failures = []
     if set(block) != set(model):
         only = sorted(set(block) ^ set(model))
-        failures.append(f"ports in one table only: {' '.join(only[:8])}")
+        failures.append((float("inf"), f"ports in one table only: {' '.join(only[:8])}"))
 
     # WORST DIFFERENCE BY PORT GROUP
     worst = {}
@@ -52,11 +52,11 @@ def main():
     for port in sorted(set(block) & set(model)):
         direction, block_values = block[port]
         if model[port][0] != direction:
-            failures.append(f"{port} is {direction} in the block and {model[port][0]} in the model")
+            failures.append((float("inf"), f"{port} is {direction} in the block and {model[port][0]} in the model"))
             continue
         for side, ours, theirs in zip(("max", "min"), block_values, model[port][1]):
             if (ours is None) != (theirs is None):
-                failures.append(f"{port} {side}: timed in the {'block' if theirs is None else 'model'} only")
+                failures.append((float("inf"), f"{port} {side}: timed in the {'block' if theirs is None else 'model'} only"))
                 continue
             if ours is None:
                 continue
@@ -66,15 +66,17 @@ def main():
             if group not in worst or abs(difference) > abs(worst[group][0]):
                 worst[group] = (difference, port)
             if abs(difference) > args.limit:
-                failures.append(f"{port} {side}: model slack {theirs:.1f} ps, block {ours:.1f} ps, "
-                                f"difference {difference:+.1f} ps")
+                failures.append((abs(difference), f"{port} {side}: model slack {theirs:.1f} ps, block {ours:.1f} ps, "
+                                f"difference {difference:+.1f} ps"))
     if timed == 0:
-        failures.append("no port is timed in both tables")
+        failures.append((float("inf"), "no port is timed in both tables"))
 
     print(f"{args.corner}: {timed} slacks compared, model minus block, worst by group:")
     for (name, side), (difference, port) in sorted(worst.items()):
         print(f"  {name:20s} {side}  {difference:+7.1f} ps  at {port}")
     if failures:
+        # Largest differences first.
+        failures = [text for _, text in sorted(failures, key=lambda item: -item[0])]
         for line in failures[:20]:
             print(f"FAIL views_timing: {args.corner} {line}")
         if len(failures) > 20:
