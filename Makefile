@@ -41,7 +41,7 @@ define run_stage
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)
 endef
 
-.PHONY: all synth floorplan place picture ir-estimate early ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place picture picture-final ir-estimate early ci-flow check-floorplan test-check-floorplan clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -97,7 +97,11 @@ place: $(BUILD)/3_2_detail_place.odb
 $(BUILD)/reports/3_2_detail_place.png: $(BUILD)/3_2_detail_place.odb flow/picture.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/picture.log flow/picture.tcl
 
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/picture_final.log flow/picture.tcl
+
 picture: $(BUILD)/reports/3_2_detail_place.png
+picture-final: $(BUILD)/reports/6_final.png
 
 ir-estimate: $(BUILD)/3_2_detail_place.odb
 	$(STAGE_ENV) IR_DB=$< $(OPENROAD) -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl
