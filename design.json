@@ -64,6 +64,7 @@
       "+test=framing",
       "+test=chain",
       "+test=saturate",
+      "+test=counters",
       "+test=settings",
       "+test=eye",
       "+test=registers",

@@ -61,32 +61,32 @@ Runs
 
    * - run
      - checks
-   * - ``+test=workload +seed=1``
+   * - ``+test=workload``
      - 16 back-to-back codewords with 1 to 15 random symbol errors (4,352 beats).
        Prints ``FIGURE uis_per_cycle`` over the 16 codewords from the valid
        output beats, and gives the activity for power.
-   * - ``+test=decode +seed=2``
+   * - ``+test=decode``
      - Correctable patterns at positions 543, 542, 1 and 0 and up to 15 errors,
        clean codewords, early (``L`` of 16 and 30) and late uncorrectable
        codewords, the ``S_0``-only pattern, a neighbour decode, one isolated
        changed UI, 15 updates to one image word, and queue drops with counts
        plus drops equal to the changed UIs.
-   * - ``+test=framing +seed=3``
+   * - ``+test=framing``
      - Early markers after 1, 2, 100, 135, 270 and 271 beats, missing markers
        followed by idle beats (neither framed nor counted), a codeword without
        its marker, the marker stuck at 1, ``CTRL.ENABLE`` cleared in
        mid-codeword and a due marker missed while disabled, ``STATUS.FRAMED``.
-   * - ``+test=chain +seed=4``
+   * - ``+test=chain``
      - ``chain_in_valid`` held at 1 in every cycle from the reset (four records
        kept, the rest dropped), random upstream traffic against local records,
        a record in every cycle from a stuck marker with the 34-cycle spacing,
        ``CHAIN_DROPS`` and its clear.
-   * - ``+test=settings +seed=5``
+   * - ``+test=settings``
      - Every setting rewritten in mid-codeword, ``APPLY`` in mid-codeword,
        ``APPLY`` twice while pending, ``APPLY_PENDING``, ``APPLY`` swept across a
        codeword start (each record from one set, never a mix), ``HITS_LO`` and
        ``HITS_HI`` read across commits, ``COUNTER_CLEAR`` across a commit.
-   * - ``+test=eye +seed=6``
+   * - ``+test=eye``
      - One isolated changed UI read with idle queues, back-to-back updates to
        one word read while the queue drains, a clear over non-zero counts, a
        second clear while busy, reads that wait for the sweep (after a read that
@@ -94,38 +94,51 @@ Runs
        drain (the counts left must be the last updates of the drain), drops and
        their clear, updates from every UI position through every queue place of
        every tile, and updates that arrive in every tile during a sweep.
-   * - ``+test=saturate +seed=7``
+   * - ``+test=saturate``
      - One codeword with 75 changed UIs in one bin, 874 times (237,728 beats),
        until the count stops at 0xFFFF.
-   * - ``+test=registers +seed=8``
+   * - ``+test=counters``
+     - ``EYE_DROPS_3`` from codewords with all 75 changed UIs in tile 3 (55 to
+       57 dropped each), read exactly after each batch until it is less than
+       two codewords short of 0xFFFF, then driven past it and read at 0xFFFF.
+       ``FRAME_ERRORS`` from the marker stuck at 1, read exactly at 65,000,
+       0xFFFE and 0xFFFF and again 2,000 events later, with ``CHAIN_DROPS`` a
+       few counts behind it, since ``chain_in_valid`` is held at 1. ``COUNTER_CLEAR`` and ``EYE_CLEAR``
+       leave the saturated counters at 0xFFFF. ``STAT_CLEAR`` written amid a
+       frame error and a chain drop in every cycle clears them, and counting
+       then resumes from 0, with one codeword of drops in each tile.
+   * - ``+test=registers``
      - Reset value, write and read of every register, read-only registers and
        the image ignoring writes with ``apb_slverr``, unmapped addresses,
        address bits 1:0, transfers without an idle cycle, the ``STATUS`` bits,
        ``STAT_CLEAR``, ``COUNTER_CLEAR`` and ``CTRL.INSTANCE`` in the records.
-   * - ``+test=reset_core +seed=9``
+   * - ``+test=reset_core``
      - ``rst_n`` alone for 20 ns in mid-traffic, swept over the cycles of an APB
        write (to each staging register in turn) and read, an access in the first ``pclk`` cycle after it ends, and
        every setting, counter and image count back at its reset value.
-   * - ``+test=reset_apb +seed=10``
+   * - ``+test=reset_apb``
      - ``presetn`` alone for 10 ns, swept over a write, a read and an image read
        that waits for a sweep, with an access in the first cycle after it ends.
        That access must not be completed by a stale acknowledge, and the core's
        traffic and counters run on undisturbed.
-   * - ``+test=reset_both +seed=11``
+   * - ``+test=reset_both``
      - Both resets at their minimum length, together and with ``presetn`` up to
        12 ns later, swept over the cycles of a transfer, with an access in the
        first cycle after ``presetn`` ends while the core may still be in reset.
 
 Every run prints ``FIGURE latency_cycles`` from the codeword starts that leave,
 which must be 316 in all of them, and fails if the latency varies. A run fails
-on a watchdog at 120 us (400 us for the saturation run).
+on a watchdog at 120 us (400 us for the saturation run and 600 us for the
+counters run).
 
 Results
 -------
 
-All eleven runs pass on the RTL as it stands. The sign-off ``design`` and
-``bench`` checks pass, with 5.5 s of simulation for all runs together, and so
-does the ``mutants`` check on three draws (the default and seeds 2 and 3).
+All twelve runs pass on the RTL as it stands. The sign-off ``design``,
+``bench`` and ``coverage`` checks pass, with 10.6 s of simulation for all runs
+together and every line and branch of the RTL covered. The ``mutants`` check
+passed on three draws (the default and seeds 2 and 3) with the first eleven
+runs, and has not been repeated since the counters run was added.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +167,9 @@ does the ``mutants`` check on three draws (the default and seeds 2 and 3).
    * - saturate
      - pass
      - 2.4
+   * - counters
+     - pass
+     - 4.4
    * - registers
      - pass
      - 0.1
@@ -172,8 +188,20 @@ What the bench does not check
 
 * No run commits enough hits to set bit 32 of a hit counter, so ``HITS_HI``
   reads 0 throughout and the 48-bit wrap is not reached. The 32-bit wrap of
-  ``CODEWORDS`` and the 16-bit saturation of the statistics counters are not
-  reached either.
+  ``CODEWORDS`` is not reached either.
+* ``MISSING_MARKERS`` is not driven to saturation. Every missing marker needs a
+  framed codeword of 272 beats and one beat more, so 0xFFFF takes 17,891,055
+  cycles (15.9 ms). At the counters run's rate of about 100,000 cycles a second
+  that is three minutes of simulation.
+* Of the four drop counters of the image queues only ``EYE_DROPS_3`` is
+  saturated. A codeword changes at most 75 UIs and a tile drops 55 to 57 of
+  them, so each counter needs about 1,190 codewords (324,000 cycles, 3.3 s of
+  simulation), and the other three would add 10 s to the run. ``EYE_DROPS_0``
+  to ``EYE_DROPS_2`` are checked below saturation only.
+* ``STAT_CLEAR`` is written while a frame error and a chain drop arrive in every
+  cycle, but its cycle cannot be placed from the ports. A counter that lost the
+  event of that cycle would read one less, which the window accepts. No clear
+  is aimed at a cycle in which a tile drops entries.
 * An APB write to a staging register in the same cycle as the apply copy is not
   aimed at, because its cycle cannot be placed from the ports.
 * ``scan_out`` is not checked, since after scan insertion it carries the last
@@ -193,4 +221,5 @@ What the bench does not check
   - the capture of a hit counter's bits 47:32 moved from reads to writes of
     ``HITS_LO``, since those bits stay 0 (see the first item).
 * Sign-off's ``gatesim`` and ``coverage`` checks passed on the netlist and RTL of
-  run r06 (run r09), with 99.3% of lines and 99.0% of branches covered.
+  run r06 (run r09), with 99.3% of lines and 99.0% of branches covered. The
+  counters run has not been simulated on a netlist.
