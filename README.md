@@ -10,48 +10,50 @@ follow the decoder's outcome, keeps a 64 x 64 image of the UIs the decoder
 changed in four SRAM tiles, and passes one 64-bit summary record per codeword
 along a chain of abutted instances. Configuration is over APB.
 
-![placed block](runs/r07_placement.png)
+![routed block](runs/r12_routed.png)
 
-The picture is the placed block: the record SRAMs on the north-west,
-the eye tiles on the north-east, the monitor keep-out as the dark square on the
-vertical midline.
+The picture is the routed block with the signal wires of M2 to M5: the record
+SRAMs on the north-west, the eye tiles on the north-east, and the monitor
+keep-out as the dark square low on the vertical midline.
 
-**Status: not signed off.** The block has been routed to GDS, and the whole
-sign-off run on that layout gave SIGNOFF PASS with every own check passing
-(run r09). The project is signed off only when `make signoff` does the same
-from a clean checkout, which has not been run yet. The open items are in
-`signoff/pending`: that run and the two hand-off checks of the Liberty views.
-The denser grid of run r08 was routed in run r10 (drop 0.60%, setup +17.5 ps,
-hold +1.6 ps), where only the timing, layout and deck groups were run.
+**Status: not signed off.** `make signoff` from a clean checkout (commit
+`b4ef1c1`, run r12) gave SIGNOFF PASS with every own check of that commit
+passing. Since then the hand-off checks of the Liberty views have been added
+(run r11). Two abutted instances meet the chain hop, but the models'
+clock-to-output on the early side is up to 34 ps later than the block's, over
+the 10 ps that the views must agree within. That item stands in
+`signoff/pending` with its cause, and the integration notes
+(`doc/integration.rst`) give the chip the margin to add.
 
 The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
 a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from run r06 (`KES_PE` = 31, the RTL of commit `0cecfd9`), unless
-named otherwise. Run r06 was routed before the power-grid change of run r08,
-so the committed grid script differs from the one that made it. Figures
-that involve the SRAMs rest on their typical-only views and are estimates.
+Figures from run r12, the clean rebuild of commit `b4ef1c1` (`KES_PE` = 31,
+the RTL of commit `0cecfd9`), unless named otherwise. Figures that involve the
+SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +7.0 ps (func and shift, extracted) | r06, sign-off `slack` |
-| hold at FF | 8 ps uncertainty | hold slack +0.8 ps, at an SRAM address input (estimate) | r06, sign-off `slack` |
-| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | bench, workload run |
-| latency | at most 320, no spread | 316 in every run | bench |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03 |
-| SLVT share | at most 32% | 9.2% of the final netlist's cells | r06, `make checks` |
-| clock insertion at SS | at most 350 ps | 287 ps latest sink, late derate | r06, `make checks` |
-| clock skew | within 80 ps | 54 ps at SS, 53 ps at FF, SRAM clock pins included | r06, `make checks` |
-| utilization | 52% at the floorplan | 54% of the core after routing | r06 |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% on the denser grid (1.06% on r06) | r10, sign-off `ir` |
-| power | | 46.9 mW on the workload | r06, sign-off `power` |
-| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r06 |
-| shift hold behind clock gates | none | 6,394 of 6,394 SI pins timed, worst +6.7 ps at FF | r06, `make checks` |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r06 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r06 |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS on the r06 layout, 28 checks; clean rebuild not run | r09 |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +17.5 ps (func and shift, extracted) | r12, sign-off `slack` |
+| hold at FF | 8 ps uncertainty | hold slack +1.6 ps, at an SRAM address input (estimate) | r12, sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | r12, bench workload run |
+| latency | at most 320, no spread | 316 in every run | r12, bench |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03, r12 |
+| SLVT share | at most 32% | 9.21% of the final netlist's cells | r12, `make checks` |
+| clock insertion at SS | at most 350 ps | 285.9 ps latest sink, late derate | r12, `make checks` |
+| clock skew | within 80 ps | 55.4 ps at SS, 54.0 ps at FF, SRAM clock pins included | r12, `make checks` |
+| utilization | 52% at the floorplan | 54.3% of the core after routing | r12 |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% (`ir_drop_pct`) | r12, sign-off `ir` |
+| power | | 46.9 mW on the workload (estimate) | r12, sign-off `power` |
+| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r12 |
+| shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r12, `make checks` |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r12 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r12 |
+| Liberty views against the block | within 10 ps at every port | inputs and late outputs within 6 ps; early outputs up to 33.8 ps off | r11 |
+| abutted chain hop at SS and FF | met | setup +366.6 ps at SS, hold +130.6 ps at FF | r11 |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `b4ef1c1` | r12 |
 
 ## Layout of the repository
 
@@ -66,7 +68,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | `flow/` | ORFS settings for synthesis, and the project's Tcl stages after it |
 | `scripts/` | the project's own checks and CI |
 | `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | specification, interface, design review, model and verification notes |
+| `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
 
 ## Building and testing
@@ -82,14 +84,20 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, `signoff run signoff/amorgos_fme.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
-constraint, macro and supply checks (`make ci-flow`), and the floorplan and scan
-check (`make check-floorplan`), and closes with a passed/failed count.
+constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
+check (`make check-floorplan`), and every own check on its bad inputs (`make
+test-checks`, `make test-check-floorplan`), and closes with a passed/failed
+count.
 
 `make signoff` builds every stage to GDS and the views, ECO included, runs the
-whole sign-off and then the own checks, and takes about two hours on six
-threads. Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
-`make cts`, `make route`, `make eco`, `make finish`, `make views`,
-`make early` (sign-off's early check on the placed database), and the own
-checks of `scripts/checks.mk` (`make -f scripts/checks.mk checks`,
-`test-checks` for their bad inputs). Each stage reruns when the content of its
-inputs changes. Outputs go to `build/`.
+whole sign-off and then the own checks, and took 77 minutes on eight threads
+(run r12). The own checks are the SLVT share, a four-state reset simulation, a
+scan shift simulation through every chain, shift hold with `scan_en` free, the
+clock tree's insertion and skew, the views against the routed block, and the
+chain hop between two abutted models. Other targets: `make synth`, `make
+floorplan`, `make place`, `make picture`, `make cts`, `make route`, `make eco`,
+`make finish`, `make views`, `make picture-final`, `make early` (sign-off's
+early check on the placed database), and the own checks of
+`scripts/checks.mk` (`make checks`, `make test-checks` for their bad inputs).
+Each stage reruns when the content of its inputs changes. Outputs go to
+`build/`.
