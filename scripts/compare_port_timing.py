@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the port timing of the routed block with that of its model."""
 import argparse
 import sys
 
