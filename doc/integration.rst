@@ -43,7 +43,7 @@ Things to know when timing the chip from the models:
 * A clock-to-output arc has one value, taken from the late analysis. The
   block's earliest clock-to-output is shorter, because the early analysis uses
   the smaller pin capacitances of the library and the earlier clock edge. On the
-  layout of run r10 the model is later than the block by up to 34 ps at SS,
+  layout of run r13 the model is later than the block by up to 34 ps at SS,
   25 ps at TT and 19 ps at FF (``out_uncorrectable``), and by 12 ps at FF on the
   chain outputs. Hold checks on paths from ``out_*``, ``apb_rdata`` and
   ``chain_out_*`` should carry that much more margin.
@@ -73,8 +73,7 @@ uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the models, at SS and FF.
 Both checks fail on their cases in ``tests/cases/checks``: a fast model filed as
 the slow one, and a block whose chain output passes 48 buffers.
 
-Results on the layout of run r10 (models written by the scripts of this note,
-run r11):
+Results of the clean rebuild, run r13, with sign-off's parasitics at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -88,19 +87,19 @@ run r11):
      - +5.0 ps
      - +4.6 ps
    * - outputs, late side
-     - +0.3 ps
+     - +0.2 ps
      - +0.2 ps
      - +0.2 ps
    * - outputs, early side
-     - +33.8 ps
-     - +24.9 ps
-     - +18.9 ps
+     - +33.9 ps
+     - +24.8 ps
+     - +19.1 ps
    * - chain hop, setup
-     - +366.6 ps
+     - +366.5 ps
      -
-     - +575.6 ps
+     - +575.5 ps
    * - chain hop, hold
-     - +246.8 ps
+     - +246.7 ps
      -
      - +130.6 ps
 

@@ -17,43 +17,43 @@ SRAMs on the north-west, the eye tiles on the north-east, and the monitor
 keep-out as the dark square low on the vertical midline.
 
 **Status: not signed off.** `make signoff` from a clean checkout (commit
-`b4ef1c1`, run r12) gave SIGNOFF PASS with every own check of that commit
-passing. Since then the hand-off checks of the Liberty views have been added
-(run r11). Two abutted instances meet the chain hop, but the models'
-clock-to-output on the early side is up to 34 ps later than the block's, over
-the 10 ps that the views must agree within. That item stands in
-`signoff/pending` with its cause, and the integration notes
-(`doc/integration.rst`) give the chip the margin to add.
+`3a1df89`, run r13) gives SIGNOFF PASS, and every own check passes except one
+of the two hand-off checks: the Liberty views agree with the routed block
+within 6 ps on every input and on the late side of every output, but on the
+early side the models' clock-to-output is up to 34 ps later than the block's,
+over the 10 ps allowed. That item stands in `signoff/pending` with its cause,
+and the integration notes (`doc/integration.rst`) give the chip the margin to
+add. Two abutted instances meet the chain hop at SS and FF.
 
 The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
 a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from run r12, the clean rebuild of commit `b4ef1c1` (`KES_PE` = 31,
+Figures from run r13, the clean rebuild of commit `3a1df89` (`KES_PE` = 31,
 the RTL of commit `0cecfd9`), unless named otherwise. Figures that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +17.5 ps (func and shift, extracted) | r12, sign-off `slack` |
-| hold at FF | 8 ps uncertainty | hold slack +1.6 ps, at an SRAM address input (estimate) | r12, sign-off `slack` |
-| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | r12, bench workload run |
-| latency | at most 320, no spread | 316 in every run | r12, bench |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03, r12 |
-| SLVT share | at most 32% | 9.21% of the final netlist's cells | r12, `make checks` |
-| clock insertion at SS | at most 350 ps | 285.9 ps latest sink, late derate | r12, `make checks` |
-| clock skew | within 80 ps | 55.4 ps at SS, 54.0 ps at FF, SRAM clock pins included | r12, `make checks` |
-| utilization | 52% at the floorplan | 54.3% of the core after routing | r12 |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% (`ir_drop_pct`) | r12, sign-off `ir` |
-| power | | 46.9 mW on the workload (estimate) | r12, sign-off `power` |
-| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r12 |
-| shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r12, `make checks` |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r12 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r12 |
-| Liberty views against the block | within 10 ps at every port | inputs and late outputs within 6 ps; early outputs up to 33.8 ps off | r11 |
-| abutted chain hop at SS and FF | met | setup +366.6 ps at SS, hold +130.6 ps at FF | r11 |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `b4ef1c1` | r12 |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps (func and shift, extracted) | r13, sign-off `slack` |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps, at an SRAM input (estimate) | r13, sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | r13, bench workload run |
+| latency | at most 320, no spread | 316 in every run | r13, bench |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03, r13 |
+| SLVT share | at most 32% | 9.21% of the final netlist's cells | r13, `make checks` |
+| clock insertion at SS | at most 350 ps | 286.3 ps latest sink, late derate | r13, `make checks` |
+| clock skew | within 80 ps | 55.1 ps at SS, 53.7 ps at FF, SRAM clock pins included | r13, `make checks` |
+| utilization | 52% at the floorplan | 54.3% of the core after routing | r13 |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% (`ir_drop_pct`) | r13, sign-off `ir` |
+| power | | 46.9 mW on the workload (estimate) | r13, sign-off `power` |
+| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r13 |
+| shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r13, `make checks` |
+| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r13 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r13 |
+| Liberty views against the block | within 10 ps at every port | inputs and late outputs within 6 ps; early outputs up to 33.9 ps later in the models | r13, `make checks` |
+| abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +130.6 ps at FF | r13, `make checks` |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `3a1df89` | r13 |
 
 ## Layout of the repository
 
@@ -91,7 +91,7 @@ count.
 
 `make signoff` builds every stage to GDS and the views, ECO included, runs the
 whole sign-off and then the own checks, and took 77 minutes on eight threads
-(run r12). The own checks are the SLVT share, a four-state reset simulation, a
+(run r12) with the machine shared. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, and the
 chain hop between two abutted models. Other targets: `make synth`, `make
