@@ -68,18 +68,21 @@ finish: $(BUILD)/6_final.gds
 # Each corner's Liberty view is written in a session of its own, since with
 # several corners loaded every view gets the slow corner's clock-to-output.
 VIEW_FILES := $(VIEWS)/amorgos_fme.lef $(VIEWS)/amorgos_fme.v $(VIEWS)/amorgos_fme.sdc \
-	$(foreach corner,ss tt ff,$(VIEWS)/amorgos_fme_$(corner).lib $(VIEWS)/amorgos_fme_$(corner).spef)
+	$(foreach corner,ss tt ff,$(VIEWS)/amorgos_fme_$(corner).lib $(VIEWS)/amorgos_fme_$(corner)_early.lib \
+	  $(VIEWS)/amorgos_fme_$(corner).spef)
 
 $(BUILD)/stamps/views: $(BUILD)/6_final.odb FORCE
-	$(call content_stamp,views,$(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc $(BACKEND_COMMON),)
+	$(call content_stamp,views,$(BUILD)/6_final.odb flow/views.tcl flow/early_view.py constraints/func.sdc $(BACKEND_COMMON),)
 
 $(VIEW_FILES) &: $(BUILD)/stamps/views
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views_abstract,flow/views.tcl)
 	for corner in ss tt ff; do \
-	  for step in slews model; do \
+	  for step in slews model early; do \
 	    VIEW_CORNER=$$corner VIEW_STEP=$$step $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/views_$${corner}_$$step.log flow/views.tcl || exit 1; \
 	  done; \
+	  python3 flow/early_view.py $(VIEWS)/amorgos_fme_$${corner}_early_arcs.lib $(VIEWS)/amorgos_fme_$$corner.lib \
+	    $(VIEWS)/amorgos_fme_$${corner}_early.lib --library amorgos_fme_$${corner}_early || exit 1; \
 	done
 
 views: $(VIEW_FILES)

@@ -24,6 +24,35 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # With several corners loaded, every timing model would get the slow corner's
 # clock-to-output, so each corner has sessions of its own.
 set timing_corners $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
+
+# EARLY LIBRARIES
+# A model arc has one delay, from the late analysis, while the block's early
+# analysis takes the smaller end of each pin's capacitance range. The early
+# step therefore reads copies of the cell libraries whose ranges are closed to
+# their smaller end, and its model gives the early clock-to-output.
+if {$step eq "early"} {
+  set early_libraries $views/early_libraries_$timing_corners
+  file mkdir $early_libraries
+  rename ::read_liberty ::read_liberty_as_given
+  proc ::read_liberty {args} {
+    global early_libraries
+    set source [lindex $args end]
+    set copy $early_libraries/[file tail [regsub {\.gz$} $source ""]]
+    set channel [open $source rb]
+    if {[string match *.gz $source]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    regsub -all {(rise|fall)_capacitance_range\s*\(\s*([^,\s]+)\s*,\s*[^)\s]+\s*\)} $text {\1_capacitance_range (\2, \2)} text
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    ::read_liberty_as_given {*}[lrange $args 0 end-1] $copy
+  }
+}
+
 source flow/backend_corners.tcl
 read_db $build/6_final.odb
 set spef $views/amorgos_fme_$timing_corners.spef
@@ -34,7 +63,7 @@ set slews $views/input_slews_$timing_corners.tcl
 # the chip's own netlist drives and loads the pins. The first session times the
 # SDC's drivers through each input's net and keeps only the slews that they
 # give, since the setup and hold arcs are written for one input slew.
-if {$::env(VIEW_STEP) eq "slews"} {
+if {$step eq "slews"} {
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -76,6 +105,11 @@ set_false_path -from [get_ports {rst_n presetn}]
 read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
+if {$step eq "early"} {
+  write_timing_model -library_name amorgos_fme_${timing_corners}_early -cell_name amorgos_fme \
+    $views/amorgos_fme_${timing_corners}_early_arcs.lib
+  exit
+}
 # The hand-off SDC is the functional mode as the models were timed, so its
 # ports have no drivers or loads either.
 if {$timing_corners eq "ss"} {

@@ -1,5 +1,6 @@
-# Environment: HOP_LIB (a timing model of amorgos_fme), HOP_CORNER (ss, tt or
-# ff), FLOW_HOME. Times the summary chain between two abutted instances.
+# Environment: HOP_LIB (a timing model of amorgos_fme), HOP_LIB_EARLY (its
+# early model, optional), HOP_CORNER (ss, tt or ff), FLOW_HOME. Times the
+# summary chain between two abutted instances.
 proc fail_check {message} {
   puts "FAIL chain_hop: $message"
   exit 1
@@ -7,8 +8,11 @@ proc fail_check {message} {
 
 set lib_file [expr {[info exists ::env(HOP_LIB)] ? $::env(HOP_LIB) : ""}]
 set corner [expr {[info exists ::env(HOP_CORNER)] ? $::env(HOP_CORNER) : ""}]
-if {$lib_file eq "" || ![file readable $lib_file]} {
-  fail_check "cannot read '$lib_file'"
+set early_file [expr {[info exists ::env(HOP_LIB_EARLY)] ? $::env(HOP_LIB_EARLY) : ""}]
+foreach file [concat [list $lib_file] [expr {$early_file ne "" ? [list $early_file] : {}}]] {
+  if {$file eq "" || ![file readable $file]} {
+    fail_check "cannot read '$file'"
+  }
 }
 if {$corner ni {ss tt ff}} {
   fail_check "HOP_CORNER must be ss, tt or ff, not '$corner'"
@@ -21,7 +25,12 @@ if {[info commands suppress_message] eq ""} {
 }
 set timing_corners $corner
 source flow/backend_corners.tcl
-read_liberty $lib_file
+if {$early_file ne ""} {
+  read_liberty -max $lib_file
+  read_liberty -min $early_file
+} else {
+  read_liberty $lib_file
+}
 set cell [lindex [get_lib_cells -quiet */amorgos_fme] 0]
 if {$cell eq ""} {
   fail_check "no cell amorgos_fme in $lib_file"

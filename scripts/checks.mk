@@ -27,6 +27,9 @@ VIEWS_SPEF_ss ?= $(VIEWS_DIR)/amorgos_fme_ss.spef
 VIEWS_SPEF_tt ?= $(VIEWS_DIR)/amorgos_fme_tt.spef
 VIEWS_SPEF_ff ?= $(VIEWS_DIR)/amorgos_fme_ff.spef
 HOP_CORNERS ?= ss ff
+# The early models serve the early analysis; a check case without them sets
+# this empty.
+VIEWS_EARLY ?= _early
 
 .PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop test-checks
 
@@ -80,6 +83,7 @@ check-views:
 	    PORT_OUT=$$table.block FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/port_timing.tcl >$$table.block.log 2>&1; \
 	  grep -E '^(parasitics|FAIL)' $$table.block.log || true; \
 	  PORT_SOURCE=model PORT_CORNER=$$corner PORT_SDC=$(VIEWS_SDC) PORT_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib \
+	    PORT_LIB_EARLY=$(if $(VIEWS_EARLY),$(VIEWS_DIR)/amorgos_fme_$${corner}$(VIEWS_EARLY).lib) \
 	    PORT_OUT=$$table.model FLOW_HOME=$(FLOW_HOME) $(CHECK_STA) scripts/port_timing.tcl >$$table.model.log 2>&1; \
 	  grep -E '^FAIL' $$table.model.log || true; \
 	  python3 scripts/compare_port_timing.py $$table.block $$table.model --corner $$corner || status=1; \
@@ -93,6 +97,7 @@ check-hop:
 	for corner in $(HOP_CORNERS); do \
 	  log=$(CHECKS_BUILD)/chain_hop_$$corner.log; \
 	  HOP_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib HOP_CORNER=$$corner HOP_OUT=$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    HOP_LIB_EARLY=$(if $(VIEWS_EARLY),$(VIEWS_DIR)/amorgos_fme_$${corner}$(VIEWS_EARLY).lib) \
 	    $(CHECK_STA) scripts/chain_hop.tcl >$$log 2>&1 || status=1; \
 	  grep -E '^(ss|tt|ff) (setup|hold):|FAIL|PASS' $$log || true; \
 	  grep -q '^PASS chain_hop' $$log || status=1; \
@@ -135,7 +140,7 @@ test-checks:
 	done
 	$(call expect_failure,views,$(CHECKS_MAKE) check-views CHECKS_BUILD=$(CHECK_CASES) VIEWS_CORNERS=ss \
 	  VIEWS_DB=$(CHECK_CASES)/chain_slow.odb VIEWS_SPEF_ss= VIEWS_SDC=tests/cases/checks/chain_slow_ports.sdc \
-	  VIEWS_DIR=$(CHECK_CASES)/views_swapped,FAIL views_timing: ss chain_out_valid max)
+	  VIEWS_DIR=$(CHECK_CASES)/views_swapped VIEWS_EARLY=,FAIL views_timing: ss chain_out_valid max)
 	$(call expect_failure,hop,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ss \
-	  VIEWS_DIR=$(CHECK_CASES)/views_slow,FAIL chain_hop: ss setup)
+	  VIEWS_DIR=$(CHECK_CASES)/views_slow VIEWS_EARLY=,FAIL chain_hop: ss setup)
 	@echo "every check failed on its bad case with its figure"

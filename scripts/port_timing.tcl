@@ -1,6 +1,7 @@
 # Environment: PORT_SOURCE (block or model), PORT_CORNER (ss, tt or ff),
 # PORT_SDC, PORT_OUT, FLOW_HOME, and PORT_DB with PORT_SPEF for a block or
-# PORT_LIB for a model. Writes one line a port bit, then an END line.
+# PORT_LIB with PORT_LIB_EARLY (optional) for a model. Writes one line a port
+# bit, then an END line.
 proc fail_check {message} {
   puts "FAIL port_timing: $message"
   exit 1
@@ -28,6 +29,10 @@ if {$source eq "block"} {
   lappend inputs [env_value PORT_DB]
 } else {
   lappend inputs [env_value PORT_LIB]
+  set early_lib [env_value PORT_LIB_EARLY]
+  if {$early_lib ne ""} {
+    lappend inputs $early_lib
+  }
 }
 foreach file $inputs {
   if {$file eq "" || ![file readable $file]} {
@@ -69,7 +74,13 @@ if {$source eq "block"} {
 # MODEL
 # A wrapper with the model's ports, one instance and no wires of its own.
 if {$source eq "model"} {
-  read_liberty $::env(PORT_LIB)
+  # The early model, where there is one, serves the early analysis.
+  if {$early_lib ne ""} {
+    read_liberty -max $::env(PORT_LIB)
+    read_liberty -min $early_lib
+  } else {
+    read_liberty $::env(PORT_LIB)
+  }
   set cell [lindex [get_lib_cells -quiet */amorgos_fme] 0]
   if {$cell eq ""} {
     fail_check "no cell amorgos_fme in $::env(PORT_LIB)"
