@@ -16,6 +16,8 @@ chip. `make views` writes the hand-off set from the final layout into
      - netlist without taps and fillers
    * - ``amorgos_fme_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models, one for each corner
+   * - ``amorgos_fme_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
+     - early timing models, for the early analysis of each corner
    * - ``amorgos_fme_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics from which each model was written
    * - ``amorgos_fme.sdc``
@@ -36,17 +38,24 @@ In their place every input gets the slew that the specification's driver
 session of the same corner. The setup and hold arcs are written for one input
 slew, so this is the slew at which they hold.
 
+A model arc has one delay, which the model writer takes from the late analysis.
+The block's early analysis takes the smaller end of each pin's capacitance
+range in the cell libraries, so its earliest clock-to-output is shorter, by up
+to 34 ps at SS (``out_uncorrectable``). A third session of each corner therefore
+reads run-time copies of the cell libraries with every capacitance range closed
+to its smaller end, and writes a model whose delay arcs are the block's early
+ones. ``flow/early_view.py`` takes those delay arcs and the constraint and
+clock-tree arcs of the corner's model, which are right as written, into the
+early model.
+
 Things to know when timing the chip from the models:
 
 * The arcs are the late timing of the corner, without OCV derates. The chip's
   derates apply to the model as to its own cells.
-* A clock-to-output arc has one value, taken from the late analysis. The
-  block's earliest clock-to-output is shorter, because the early analysis uses
-  the smaller pin capacitances of the library and the earlier clock edge. On the
-  layout of run r13 the model is later than the block by up to 34 ps at SS,
-  25 ps at TT and 19 ps at FF (``out_uncorrectable``), and by 12 ps at FF on the
-  chain outputs. Hold checks on paths from ``out_*``, ``apb_rdata`` and
-  ``chain_out_*`` should carry that much more margin.
+* Each corner's early model is read beside its model, as the library of the
+  early analysis (``read_liberty -max amorgos_fme_ff.lib`` and
+  ``read_liberty -min amorgos_fme_ff_early.lib``). Without it, hold on paths
+  from the block's outputs is optimistic by up to the figure above.
 * ``clk`` and ``pclk`` carry the block's clock insertion in their arcs, and must
   be timed with propagated clocks.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through
@@ -58,14 +67,15 @@ Things to know when timing the chip from the models:
 How the models are checked
 --------------------------
 
-`make -f scripts/checks.mk check-views` times each model and the routed block
-under one set of port constraints (``scripts/port_timing.sdc``): clocks at the
+`make -f scripts/checks.mk check-views` times each model, with its early model
+for the early analysis, and the routed block under one set of port constraints (``scripts/port_timing.sdc``): clocks at the
 ports, every input at 0 ps from its clock with the specification's driver,
 every output at 0 ps into 4 fF, no derates. For every port bit it compares the
 worst setup and hold slack, which must agree within 10 ps. A port that is timed
 in only one of the two fails the check.
 
-`make -f scripts/checks.mk check-hop` joins two instances of a model, the west
+`make -f scripts/checks.mk check-hop` joins two instances of a model and its
+early model, the west
 one's chain outputs on the east one's chain inputs, with the clock reaching
 both at the same time. It times all 65 bits of the hop with the specification's
 uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the models, at SS and FF.
@@ -73,7 +83,7 @@ uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the models, at SS and FF.
 Both checks fail on their cases in ``tests/cases/checks``: a fast model filed as
 the slow one, and a block whose chain output passes 48 buffers.
 
-Results of the clean rebuild, run r13, with sign-off's parasitics at SS and FF:
+Results of the clean rebuild, run r14, with sign-off's parasitics at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -82,32 +92,24 @@ Results of the clean rebuild, run r13, with sign-off's parasitics at SS and FF:
      - SS
      - TT
      - FF
-   * - inputs, setup and hold, worst model minus block
-     - +5.9 ps
-     - +5.0 ps
-     - +4.6 ps
-   * - outputs, late side
-     - +0.2 ps
-     - +0.2 ps
-     - +0.2 ps
-   * - outputs, early side
-     - +33.9 ps
-     - +24.8 ps
-     - +19.1 ps
+   * - every port, setup and hold, worst model minus block
+     - +4.5 ps
+     - +4.0 ps
+     - +4.0 ps
    * - chain hop, setup
      - +366.5 ps
      -
      - +575.5 ps
    * - chain hop, hold
-     - +246.7 ps
+     - +226.1 ps
      -
-     - +130.6 ps
+     - +119.0 ps
 
-The early side of the outputs misses the 10 ps agreement, for the reason given
-above, and stands in ``signoff/pending``. At SS the hop takes 372 ps in the
-sending copy and 123 ps of setup in the receiving one, 495 ps of the 862 ps
-left after uncertainty. The specification's estimate of 760 ps used the whole
-input budget of the receiver, which needs far less of it.
+Without the early models the early side of the outputs differed by up to
+33.9 ps at SS (run r13). At SS the hop takes 372 ps in the sending copy and
+123 ps of setup in the receiving one, 495 ps of the 862 ps left after
+uncertainty. The specification's estimate of 760 ps used the whole input budget
+of the receiver, which needs far less of it.
 
 Abutment
 --------
