@@ -16,14 +16,14 @@ The picture is the routed block with the signal wires of M2 to M5: the record
 SRAMs on the north-west, the eye tiles on the north-east, and the monitor
 keep-out as the dark square low on the vertical midline.
 
-**Status: not signed off.** `make signoff` from a clean checkout (commit
-`3a1df89`, run r13) gives SIGNOFF PASS, and every own check passes except one
-of the two hand-off checks: the Liberty views agree with the routed block
-within 6 ps on every input and on the late side of every output, but on the
-early side the models' clock-to-output is up to 34 ps later than the block's,
-over the 10 ps allowed. That item stands in `signoff/pending` with its cause,
-and the integration notes (`doc/integration.rst`) give the chip the margin to
-add. Two abutted instances meet the chain hop at SS and FF.
+**Status: signed off in the rebuilt checkout of run r14.** `make signoff` from
+a clean clone of commit `3a1df89` (run r13) gave SIGNOFF PASS, with every own
+check passing except the early side of the Liberty views. The early timing
+models added since then bring every port of the views within 4.5 ps of the
+routed block, and `make signoff` in that checkout, brought forward to commit
+`660f223`, gave SIGNOFF PASS with every own check passing (run r14).
+`signoff/pending` is empty. The hand-off views and how the chip should read them
+are in the integration notes (`doc/integration.rst`).
 
 The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -31,7 +31,8 @@ a report, a review or a failing test.
 ## Targets and results
 
 Figures from run r13, the clean rebuild of commit `3a1df89` (`KES_PE` = 31,
-the RTL of commit `0cecfd9`), unless named otherwise. Figures that involve the
+the RTL of commit `0cecfd9`), and from run r14, its sign-off and own checks
+at commit `660f223` on the same layout, unless named otherwise. Figures that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | from |
@@ -51,9 +52,9 @@ SRAMs rest on their typical-only views and are estimates.
 | shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r13, `make checks` |
 | coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r13 |
-| Liberty views against the block | within 10 ps at every port | inputs and late outputs within 6 ps; early outputs up to 33.9 ps later in the models | r13, `make checks` |
-| abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +130.6 ps at FF | r13, `make checks` |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `3a1df89` | r13 |
+| Liberty views against the block | within 10 ps at every port | every port within 4.5 ps at SS, TT and FF, with the early models | r14, `make checks` |
+| abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +119.0 ps at FF | r14, `make checks` |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `3a1df89`, and again at `660f223` | r13, r14 |
 
 ## Layout of the repository
 
