@@ -43,9 +43,9 @@ with the block as closely as with the flow's extraction in run r11.
    * - setup slack, sign-off
      - +17.5 ps
      - +16.5 ps
-   * - hold slack, sign-off (FF, SRAM inputs; estimate)
-     - +1.6 ps
-     - +7.8 ps
+   * - hold slack, sign-off, at FF
+     - +1.6 ps (SRAM address input; estimate)
+     - +7.8 ps (between two registers)
    * - cells placed
      - 66,319
      - 66,325

@@ -38,7 +38,7 @@ SRAMs rest on their typical-only views and are estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps (func and shift, extracted) | r13, sign-off `slack` |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps, at an SRAM input (estimate) | r13, sign-off `slack` |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps, between two registers (the SRAM inputs keep more) | r13, sign-off `slack` |
 | throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | r13, bench workload run |
 | latency | at most 320, no spread | 316 in every run | r13, bench |
 | cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31 | r03, r13 |
