@@ -1,17 +1,17 @@
 name,figure,value
 amorgos_fme,bench_latency_cycles,316
 amorgos_fme,bench_uis_per_cycle,10
-amorgos_fme,cell_area_um2,9010.02
+amorgos_fme,cell_area_um2,9009.59
 amorgos_fme,core_area_um2,27754.3
 amorgos_fme,die_area_um2,27975.4
 amorgos_fme,excepted_endpoints,964
 amorgos_fme,exceptions,14
-amorgos_fme,hold_slack_ns,0.000788
+amorgos_fme,hold_slack_ns,0.007819
 amorgos_fme,latency_spread_cycles,0
 amorgos_fme,max_delays_ns,1.3389
 amorgos_fme,period_ns,0.8889
-amorgos_fme,power_mw,46.8796
-amorgos_fme,setup_slack_ns,0.006979
+amorgos_fme,power_mw,46.883
+amorgos_fme,setup_slack_ns,0.01651
 amorgos_fme,synth_cells,64170
 amorgos_fme,timed_endpoints,27078
-amorgos_fme,wire_length_um,426219
+amorgos_fme,wire_length_um,426301
