@@ -50,8 +50,8 @@ SRAMs rest on their typical-only views and are estimates.
 | power | | 46.9 mW on the workload (estimate) | r13, sign-off `power` |
 | DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r13 |
 | shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r13, `make checks` |
-| coverage | 90% lines and branches | 99.3% lines, 99.0% branches | r13 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r13 |
+| coverage | 90% lines and branches | 100% of lines and branches, with the counters run | r14 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r14 |
 | Liberty views against the block | within 10 ps at every port | every port within 4.5 ps at SS, TT and FF, with the early models | r14, `make checks` |
 | abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +119.0 ps at FF | r14, `make checks` |
 | sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `3a1df89`, and again at `660f223` | r13, r14 |
