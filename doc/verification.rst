@@ -138,7 +138,8 @@ All twelve runs pass on the RTL as it stands. The sign-off ``design``,
 ``bench`` and ``coverage`` checks pass, with 10.6 s of simulation for all runs
 together and every line and branch of the RTL covered. The ``mutants`` check
 passed on three draws (the default and seeds 2 and 3) with the first eleven
-runs, and has not been repeated since the counters run was added.
+runs, and again with all twelve on the default draw in the whole sign-off of
+run r14 (96.7% of all mutants, 95.0% in control).
 
 .. list-table::
    :header-rows: 1
