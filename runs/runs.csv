@@ -17,3 +17,4 @@ r11_handoff_views,views,+17.5,0,+1.6,0,0,15082,66319,"r10 layout; models agree w
 r12_clean_signoff,sign-off,+17.5,0,+1.6,0,0,15082,66319,"make signoff from a clean clone of b4ef1c1: SIGNOFF PASS (29 checks) and every own check; databases identical to r10"
 r13_clean_signoff_handoff,sign-off,+16.5,0,+7.8,0,0,15082,66325,"make signoff from a clean clone of 3a1df89: SIGNOFF PASS, own checks pass but views_timing (early outputs up to 33.9 ps); ECO 6 hold buffers; hop +366.5/+130.6 ps"
 r14_early_views,sign-off,+16.5,0,+7.8,0,0,15082,66325,"r13 checkout brought to 660f223: views, sign-off and checks rerun; SIGNOFF PASS and every own check; views within 4.5 ps at every port; hop +366.5 ps SS setup, +119.0 ps FF hold"
+r15_fresh_signoff,sign-off,+16.5,0,+7.8,0,0,15082,66325,"make signoff from a fresh clone of a3c023a, 100 min: SIGNOFF PASS and every own check (views within 4.5 ps, hop met); layout identical to r13 and r14"

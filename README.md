@@ -16,14 +16,14 @@ The picture is the routed block with the signal wires of M2 to M5: the record
 SRAMs on the north-west, the eye tiles on the north-east, and the monitor
 keep-out as the dark square low on the vertical midline.
 
-**Status: signed off in the rebuilt checkout of run r14.** `make signoff` from
-a clean clone of commit `3a1df89` (run r13) gave SIGNOFF PASS, with every own
-check passing except the early side of the Liberty views. The early timing
-models added since then bring every port of the views within 4.5 ps of the
-routed block, and `make signoff` in that checkout, brought forward to commit
-`660f223`, gave SIGNOFF PASS with every own check passing (run r14).
-`signoff/pending` is empty. The hand-off views and how the chip should read them
-are in the integration notes (`doc/integration.rst`).
+**Status: signed off.** `make signoff` in a fresh clone of commit `a3c023a`
+(run r15) rebuilt every stage to GDS and the views, gave SIGNOFF PASS, and every
+own check passed, the hand-off checks included: the Liberty views, with their
+early models, agree with the routed block within 4.5 ps at every port and
+corner, and two abutted instances meet the chain hop at SS and FF. Later
+commits change only documents and run records. `signoff/pending` is empty. The
+hand-off views and how the chip should read them are in the integration notes
+(`doc/integration.rst`).
 
 The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -32,7 +32,8 @@ a report, a review or a failing test.
 
 Figures from run r13, the clean rebuild of commit `3a1df89` (`KES_PE` = 31,
 the RTL of commit `0cecfd9`), and from run r14, its sign-off and own checks
-at commit `660f223` on the same layout, unless named otherwise. Figures that involve the
+at commit `660f223` on the same layout, unless named otherwise. Run r15, the
+fresh rebuild of commit `a3c023a`, gave the same layout and the same figures. Figures that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | from |
@@ -54,7 +55,7 @@ SRAMs rest on their typical-only views and are estimates.
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r14 |
 | Liberty views against the block | within 10 ps at every port | every port within 4.5 ps at SS, TT and FF, with the early models | r14, `make checks` |
 | abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +119.0 ps at FF | r14, `make checks` |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, from a clean clone of `3a1df89`, and again at `660f223` | r13, r14 |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, and every own check, from a fresh clone of `a3c023a` | r15 |
 
 ## Layout of the repository
 
