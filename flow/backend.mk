@@ -5,6 +5,7 @@
 BACKEND_COMMON := flow/settings.tcl flow/parasitics.tcl flow/backend_corners.tcl $(SDC_FILES)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 VIEWS := $(BUILD)/views
+VIEWS_SCRATCH := $(BUILD)/views_scratch
 
 .PHONY: cts route eco finish views
 
@@ -74,14 +75,17 @@ VIEW_FILES := $(VIEWS)/amorgos_fme.lef $(VIEWS)/amorgos_fme.v $(VIEWS)/amorgos_f
 $(BUILD)/stamps/views: $(BUILD)/6_final.odb FORCE
 	$(call content_stamp,views,$(BUILD)/6_final.odb flow/views.tcl flow/early_view.py constraints/func.sdc $(BACKEND_COMMON),)
 
+# The views folder is emptied first, so that it holds exactly VIEW_FILES; the
+# scratch folder keeps the intermediate files, without the library copies.
 $(VIEW_FILES) &: $(BUILD)/stamps/views
-	@mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_SCRATCH)
+	@mkdir -p $(VIEWS) $(VIEWS_SCRATCH)
 	$(call run_stage,views_abstract,flow/views.tcl)
 	for corner in ss tt ff; do \
 	  for step in slews model early; do \
 	    VIEW_CORNER=$$corner VIEW_STEP=$$step $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/views_$${corner}_$$step.log flow/views.tcl || exit 1; \
 	  done; \
-	  python3 flow/early_view.py $(VIEWS)/amorgos_fme_$${corner}_early_arcs.lib $(VIEWS)/amorgos_fme_$$corner.lib \
+	  python3 flow/early_view.py $(VIEWS_SCRATCH)/amorgos_fme_$${corner}_early_arcs.lib $(VIEWS)/amorgos_fme_$$corner.lib \
 	    $(VIEWS)/amorgos_fme_$${corner}_early.lib --library amorgos_fme_$${corner}_early || exit 1; \
 	done
 

@@ -1,6 +1,10 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set views $build/views
+# Intermediate files (input slews, early arcs, run-time library copies) go to a
+# scratch folder beside the views, so that the views folder holds only the
+# block's own hand-off views.
+set scratch $build/views_scratch
 set func_sdc constraints/func.sdc
 
 # ABSTRACT AND NETLIST
@@ -32,7 +36,8 @@ set step $::env(VIEW_STEP)
 # step therefore reads copies of the cell libraries whose ranges are closed to
 # their smaller end, and its model gives the early clock-to-output.
 if {$step eq "early"} {
-  set early_libraries $views/early_libraries_$timing_corners
+  set early_libraries $scratch/early_libraries_$timing_corners
+  file delete -force $early_libraries
   file mkdir $early_libraries
   rename ::read_liberty ::read_liberty_as_given
   proc ::read_liberty {args} {
@@ -56,7 +61,7 @@ if {$step eq "early"} {
 source flow/backend_corners.tcl
 read_db $build/6_final.odb
 set spef $views/amorgos_fme_$timing_corners.spef
-set slews $views/input_slews_$timing_corners.tcl
+set slews $scratch/input_slews_$timing_corners.tcl
 
 # INPUT SLEWS
 # The timing model counts a port's driving cell and load into every arc, where
@@ -107,7 +112,9 @@ report_worst_slack -max
 report_worst_slack -min
 if {$step eq "early"} {
   write_timing_model -library_name amorgos_fme_${timing_corners}_early -cell_name amorgos_fme \
-    $views/amorgos_fme_${timing_corners}_early_arcs.lib
+    $scratch/amorgos_fme_${timing_corners}_early_arcs.lib
+  # The library copies are the kit's cells, not the block's: they leave no trace.
+  file delete -force $early_libraries
   exit
 }
 # The hand-off SDC is the functional mode as the models were timed, so its
