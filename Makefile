@@ -146,6 +146,7 @@ clean-flow:
 
 include flow/backend.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 
 # SIGN-OFF
 # The whole run, then the project's own checks on the final layout. Both run

@@ -103,6 +103,48 @@ def ribm(syndrome_list):
                        length=(PARITY - counter) // 2)
 
 
+# KEY EQUATION, 2t+1 ARRAY
+# The RiBM recursion in 2t+1 elements, the form built at KES_PE = 31. theta is
+# cleared as it reaches coefficient 2t-1, at the element that the token marks.
+# Lambda equals the 3t+1 form's whenever L <= t.
+def ribm_short(syndrome_list):
+    elements = PARITY + 1
+    delta = list(syndrome_list) + [1]
+    theta = list(delta)
+    theta[PARITY - 1] = 0
+    token = [int(i == PARITY - 2) for i in range(elements)]
+    gamma = 1
+    counter = 0
+
+    for _ in range(PARITY):
+        discrepancy = delta[0]
+        shifted = delta[1:] + [0]
+        following = [mul(gamma, shifted[i]) ^ mul(discrepancy, theta[i])
+                     for i in range(elements)]
+        if discrepancy != 0 and counter >= 0:
+            theta = shifted
+            gamma = discrepancy
+            counter = -counter - 1
+        else:
+            counter += 1
+        theta = [0 if token[i] else theta[i] for i in range(elements)]
+        token = token[1:] + [0]
+        delta = following
+
+    return {"lambda": delta[:T + 1], "auxiliary": theta[1:PARITY], "gamma": gamma,
+            "length": (PARITY - counter) // 2, "delta": delta, "theta": theta}
+
+
+def horiguchi_koetter(position, locator, auxiliary, gamma):
+    """gamma Lambda_0 / (B^(X) Lambda_odd(X^-1)), zero where the denominator is zero."""
+    odd = [c if i % 2 else 0 for i, c in enumerate(locator)]
+    folded = 0
+    for i, coefficient in enumerate(auxiliary, start=1):
+        folded ^= mul(coefficient, alpha_power(position * (PARITY - 1 - i)))
+    denominator = mul(poly_eval(odd, alpha_power(-position)), folded)
+    return mul(mul(gamma, locator[0]), inv(denominator))
+
+
 # KEY EQUATION, PLAIN BERLEKAMP-MASSEY
 def berlekamp_massey(syndrome_list):
     """Returns the monic-at-zero connection polynomial and its length."""

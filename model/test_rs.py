@@ -299,5 +299,23 @@ class Decoder(unittest.TestCase):
             self.assertEqual(low.uncorrectable, modified.uncorrectable)
 
 
+    def test_short_array(self):
+        """The 2t+1 form against the 3t+1 form and Forney, correctable or not."""
+        generator = random.Random(29)
+        for weight in (1, 2, 8, 15, 16, 17, 20):
+            codeword = random_codeword(generator)
+            received = add_errors(codeword, random_pattern(generator, weight))
+            syndrome_list = rs.syndromes(received)
+            full = rs.ribm(syndrome_list)
+            short = rs.ribm_short(syndrome_list)
+            self.assertEqual(short["length"], full.length)
+            if full.length > rs.T:
+                continue
+            self.assertEqual(short["lambda"], full.locator)
+            for position in rs.chien(full.locator):
+                self.assertEqual(
+                    rs.horiguchi_koetter(position, short["lambda"], short["auxiliary"], short["gamma"]),
+                    rs.forney(position, full.locator, full.evaluator, rs.EVALUATOR_MODIFIED))
+
 if __name__ == "__main__":
     unittest.main()

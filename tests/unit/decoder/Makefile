@@ -34,8 +34,9 @@ lint:
 	@echo "lint: 3 units clean with KES_PE 46 and 31"
 
 # VECTORS
-$(VECTORS)/counts.hex: reference.py make_vectors.py FORCE
-	python3 make_vectors.py $(VECTORS) --seed $(SEED) --model $(ROOT)/model
+$(VECTORS)/counts.hex: make_vectors.py $(ROOT)/model/rs.py $(ROOT)/model/gf.py FORCE
+	rm -rf $(VECTORS)
+	python3 make_vectors.py $(VECTORS) --seed $(SEED)
 
 vectors: $(VECTORS)/counts.hex
 

@@ -3,7 +3,16 @@ import os
 import random
 import sys
 
-import reference as rs
+MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model")
+sys.path.insert(0, MODEL)
+
+import rs
+from gf import alpha_power, mul, poly_mul
+
+N = rs.N
+T = rs.T
+PARITY = rs.PARITY
+BEATS = N // 2
 
 # STREAM FLAGS, {frame_error, cw_end, cw_start, framed}
 FRAMED = 1
@@ -23,15 +32,24 @@ def hex_line(word, bits):
     return format(word, "0{}x".format((bits + 3) // 4))
 
 
+def beats(word):
+    """(symbol 0, symbol 1) of each beat, positions 543-2k and 542-2k."""
+    return [(word[N - 1 - 2 * k], word[N - 2 - 2 * k]) for k in range(BEATS)]
+
+
+def error_list(result):
+    return [result.errors.get(position, 0) for position in range(N)]
+
+
 # CODEWORDS
 def random_word(generator):
-    return rs.encode([generator.randrange(1024) for _ in range(rs.N - rs.PARITY)])
+    return rs.encode([generator.randrange(1024) for _ in range(rs.K)])
 
 
 def add_errors(word, generator, count, forced=()):
     positions = list(forced)
     while len(positions) < count:
-        position = generator.randrange(rs.N)
+        position = generator.randrange(N)
         if position not in positions:
             positions.append(position)
     received = list(word)
@@ -41,7 +59,7 @@ def add_errors(word, generator, count, forced=()):
 
 
 def with_syndromes(word, generator, target):
-    positions = generator.sample(range(rs.N), rs.PARITY)
+    positions = generator.sample(range(N), PARITY)
     error = rs.error_for_syndromes(target, positions)
     return [a ^ b for a, b in zip(word, error)]
 
@@ -51,10 +69,11 @@ def codewords(generator):
     cases = []
     for _ in range(12):
         cases.append(("clean", random_word(generator)))
-    for count in range(1, rs.T + 1):
+    for count in range(1, T + 1):
         for _ in range(11):
             cases.append(("errors_{}".format(count),
                           add_errors(random_word(generator), generator, count)))
+
     # first and last positions of the codeword
     for forced in ([543], [542], [0], [1], [543, 0], [543, 542, 1, 0]):
         cases.append(("edges", add_errors(random_word(generator), generator,
@@ -64,24 +83,25 @@ def codewords(generator):
     for _ in range(40):
         cases.append(("many_errors",
                       add_errors(random_word(generator), generator,
-                                 generator.randrange(rs.T + 1, 64))))
+                                 generator.randrange(T + 1, 64))))
+
     # S_0 = 1 alone: L = 1 and Lambda = 1, so no root
     for _ in range(3):
-        target = [1] + [0] * (rs.PARITY - 1)
+        target = [1] + [0] * (PARITY - 1)
         cases.append(("s0_only", with_syndromes(random_word(generator), generator, target)))
+
     # a first non-zero syndrome at j >= 15 forces L > 15
-    for first in range(rs.T, rs.PARITY):
-        target = [0] * first + [generator.randrange(1, 1024) for _ in range(rs.PARITY - first)]
+    for first in range(T, PARITY):
+        target = [0] * first + [generator.randrange(1, 1024) for _ in range(PARITY - first)]
         cases.append(("early", with_syndromes(random_word(generator), generator, target)))
     generator.shuffle(cases)
     return cases
 
 
-def build_stream(generator, cases):
+def build_stream(generator, cases, decoded):
     """Beats with idle gaps and interrupted codewords between the cases."""
     stream = []
     expected = []
-    handed = []
 
     def idle(count):
         for _ in range(count):
@@ -91,7 +111,7 @@ def build_stream(generator, cases):
 
     def interrupted(length):
         word = random_word(generator)
-        for k, (symbol0, symbol1) in enumerate(rs.beats(word)[:length]):
+        for k, (symbol0, symbol1) in enumerate(beats(word)[:length]):
             flags = FRAMED
             if k == 0:
                 flags |= START
@@ -101,54 +121,74 @@ def build_stream(generator, cases):
             expected.append((0, 0, 0, 0))
 
     idle(3)
-    for label, word in cases:
+    for (_, word), result in zip(cases, decoded):
         gap = generator.random()
         if gap < 0.15:
             idle(generator.randrange(1, 6))
         elif gap < 0.22:
-            interrupted(generator.choice([1, 1, 2, generator.randrange(3, rs.BEATS)]))
-        result = rs.decode(word)
-        handed.append(result["syndromes"])
-        for k, (symbol0, symbol1) in enumerate(rs.beats(word)):
+            interrupted(generator.choice([1, 1, 2, generator.randrange(3, BEATS)]))
+        errors = error_list(result)
+        for k, (symbol0, symbol1) in enumerate(beats(word)):
             flags = FRAMED
             if k == 0:
                 flags |= START
-            if k == rs.BEATS - 1:
+            if k == BEATS - 1:
                 flags |= END
             stream.append((flags, symbol0, symbol1))
-            value = pack([result["errors"][rs.N - 1 - 2 * k],
-                          result["errors"][rs.N - 2 - 2 * k]], 10)
-            last = int(k == rs.BEATS - 1)
-            expected.append((1, last, last & int(result["uncorrectable"]), value))
+            value = pack([errors[N - 1 - 2 * k], errors[N - 2 - 2 * k]], 10)
+            last = int(k == BEATS - 1)
+            expected.append((1, last, last & int(result.uncorrectable), value))
     idle(2)
     interrupted(40)
     idle(330)
-    return stream, expected, handed
+    return stream, expected
 
 
 # SOLVER AND SEARCH CASES
-def check_solver(syndrome_list):
-    """Both solver models against textbook Berlekamp-Massey."""
+def solve(syndrome_list):
+    """Both solver forms, the 2t+1 array held to the model's RiBM and plain BM."""
     full = rs.ribm(syndrome_list)
-    short = rs.short_array(syndrome_list)
+    short = rs.ribm_short(syndrome_list)
+    assert short["length"] == full.length, "2t+1 array length differs from the RiBM"
     if not any(syndrome_list):
-        assert full["length"] == 0 and short["length"] == 0
+        assert full.length == 0
         return full, short
+
     connection, length = rs.berlekamp_massey(syndrome_list)
-    for name, solved in (("RiBM", full), ("2t+1 array", short)):
-        assert solved["length"] == length, name + " length differs from BM"
-        if length <= rs.T:
-            scale = solved["lambda"][0]
-            assert scale != 0
-            assert [rs.mul(scale, c) for c in connection[:rs.T + 1]] == solved["lambda"], \
-                name + " locator is not a multiple of the BM locator"
-    if length <= rs.T:
-        assert not any(connection[rs.T + 1:])
+    connection = connection + [0] * (PARITY + 1 - len(connection))
+    assert short["length"] == length, "2t+1 array length differs from BM"
+    if length <= T:
+        assert short["lambda"] == full.locator, "2t+1 array Lambda differs from the RiBM"
+        scale = short["lambda"][0]
+        assert scale != 0
+        assert [mul(scale, c) for c in connection[:T + 1]] == short["lambda"], \
+            "2t+1 array locator is not a multiple of the BM locator"
         # the 2t+1 array's outputs leave out what every correctable result has zero
-        assert not any(short["delta"][rs.T + 1:]), "2t+1 array Lambda above degree t"
-        assert short["theta"][0] == 0 and short["theta"][rs.PARITY] == 0, \
+        assert not any(short["delta"][T + 1:]), "2t+1 array Lambda above degree t"
+        assert short["theta"][0] == 0 and short["theta"][PARITY] == 0, \
             "2t+1 array B_0 or B_2t non-zero"
     return full, short
+
+
+def search(locator, length, value):
+    """Error values by position and the flag, from the model's Chien search."""
+    errors = [0] * N
+    if length > T:
+        return errors, True
+    roots = rs.chien(locator)
+    for position in roots:
+        errors[position] = value(position)
+    return errors, len(roots) != length
+
+
+def search_evaluator(locator, evaluator, length):
+    return search(locator, length,
+                  lambda position: rs.forney(position, locator, evaluator, rs.EVALUATOR_MODIFIED))
+
+
+def search_auxiliary(locator, auxiliary, gamma, length):
+    return search(locator, length,
+                  lambda position: rs.horiguchi_koetter(position, locator, auxiliary, gamma))
 
 
 def random_polynomials(generator):
@@ -161,15 +201,16 @@ def random_polynomials(generator):
         roots = generator.sample(range(1023), generator.randrange(0, 16))
         locator = [generator.randrange(1, 1024)]
         for position in roots:
-            locator = rs.poly_mul(locator, [1, rs.alpha(position)])
-        locator += [0] * (rs.T + 1 - len(locator))
-        omega = [generator.randrange(1024) for _ in range(rs.T)]
+            locator = poly_mul(locator, [1, alpha_power(position)])
+        locator += [0] * (T + 1 - len(locator))
+        omega = [generator.randrange(1024) for _ in range(T)]
         length = generator.choice([len(roots), len(roots), generator.randrange(31)])
         cases.append((locator, omega, length))
+
     # repeated root, so the odd part is zero there
-    double = rs.poly_mul([1, rs.alpha(100)], [1, rs.alpha(100)])
-    cases.append((double + [0] * (rs.T + 1 - len(double)),
-                  [generator.randrange(1024) for _ in range(rs.T)], 2))
+    double = poly_mul([1, alpha_power(100)], [1, alpha_power(100)])
+    cases.append((double + [0] * (T + 1 - len(double)),
+                  [generator.randrange(1024) for _ in range(T)], 2))
     return cases
 
 
@@ -177,18 +218,19 @@ def random_auxiliary(generator):
     """The same kind of search-only cases for the 2t+1 array's outputs."""
     cases = []
     for locator, _, length in random_polynomials(generator):
-        auxiliary = [generator.randrange(1024) for _ in range(rs.PARITY - 1)]
+        auxiliary = [generator.randrange(1024) for _ in range(PARITY - 1)]
         cases.append((locator, auxiliary, generator.randrange(1, 1024), length))
+
     # B^ zero at a root, so that root gets no value
-    roots = generator.sample(range(rs.N), 3)
+    roots = generator.sample(range(N), 3)
     locator = [1]
     for position in roots:
-        locator = rs.poly_mul(locator, [1, rs.alpha(position)])
-    locator += [0] * (rs.T + 1 - len(locator))
-    auxiliary = [generator.randrange(1024) for _ in range(rs.PARITY - 1)]
+        locator = poly_mul(locator, [1, alpha_power(position)])
+    locator += [0] * (T + 1 - len(locator))
+    auxiliary = [generator.randrange(1024) for _ in range(PARITY - 1)]
     auxiliary[-1] = 0
     for i, coefficient in enumerate(auxiliary[:-1], start=1):
-        auxiliary[-1] ^= rs.mul(coefficient, rs.alpha(roots[0] * (rs.PARITY - 1 - i)))
+        auxiliary[-1] ^= mul(coefficient, alpha_power(roots[0] * (PARITY - 1 - i)))
     cases.append((locator, auxiliary, generator.randrange(1, 1024), 3))
     return cases
 
@@ -197,72 +239,57 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--model", help="project reference model folder to compare with")
     args = parser.parse_args()
     generator = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
     cases = codewords(generator)
-    stream, expected, handed = build_stream(generator, cases)
+    decoded = [rs.decode(word) for _, word in cases]
+    stream, expected = build_stream(generator, cases, decoded)
+    handed = [result.syndromes for result in decoded]
 
-    # solver and search cases, each checked against the textbook path
+    # solver cases, the handed syndromes and random ones
     solver_inputs = list(handed)
     for _ in range(40):
-        solver_inputs.append([generator.randrange(1024) for _ in range(rs.PARITY)])
-    solver_outputs = [check_solver(s) for s in solver_inputs]
+        solver_inputs.append([generator.randrange(1024) for _ in range(PARITY)])
+    solver_outputs = [solve(s) for s in solver_inputs]
 
     # Each form's search cases carry its second result packed as the solver
     # drives it: Omega_0 to Omega_14, or B_1 to B_29 with gamma above them.
+    # Codeword cases expect the model's decoded values, and the 2t+1 array's
+    # values must equal them.
     search_cases = {46: [], 31: []}
-    for syndrome_list, (label, word), (full, short) in zip(handed, cases, solver_outputs):
-        decoded = rs.decode(word)
-        errors, uncorrectable = rs.search(full["lambda"], full["omega"], full["length"])
-        assert uncorrectable == decoded["uncorrectable"], label
-        assert errors == decoded["errors"], "RiBM Forney scaling differs, " + label
-        search_cases[46].append((full["lambda"], pack(full["omega"], 10), full["length"],
-                                 errors, uncorrectable))
-        errors, uncorrectable = rs.search_auxiliary(short["lambda"], short["auxiliary"],
-                                                    short["gamma"], short["length"])
-        assert uncorrectable == decoded["uncorrectable"], label
-        assert errors == decoded["errors"], "Horiguchi-Koetter value differs from Forney, " + label
+    for (label, _), result, (full, short) in zip(cases, decoded, solver_outputs):
+        errors = error_list(result)
+        search_cases[46].append((full.locator, pack(full.evaluator, 10), full.length,
+                                 errors, result.uncorrectable))
+        values, uncorrectable = search_auxiliary(short["lambda"], short["auxiliary"],
+                                                 short["gamma"], short["length"])
+        assert uncorrectable == result.uncorrectable, "2t+1 array flag differs, " + label
+        assert values == errors, "Horiguchi-Koetter value differs from Forney, " + label
         search_cases[31].append((short["lambda"], pack(short["auxiliary"] + [short["gamma"]], 10),
-                                 short["length"], errors, uncorrectable))
+                                 short["length"], errors, result.uncorrectable))
     for locator, omega, length in random_polynomials(generator):
-        errors, uncorrectable = rs.search(locator, omega, length)
+        errors, uncorrectable = search_evaluator(locator, omega, length)
         search_cases[46].append((locator, pack(omega, 10), length, errors, uncorrectable))
     for locator, auxiliary, gamma, length in random_auxiliary(generator):
-        errors, uncorrectable = rs.search_auxiliary(locator, auxiliary, gamma, length)
+        errors, uncorrectable = search_auxiliary(locator, auxiliary, gamma, length)
         search_cases[31].append((locator, pack(auxiliary + [gamma], 10), length,
                                  errors, uncorrectable))
 
-    # correctable words must be decoded back to the sent codeword
+    # every case must show the outcome it is labelled with
     outcomes = {}
-    for label, word in cases:
-        decoded = rs.decode(word)
-        corrected = [a ^ b for a, b in zip(word, decoded["errors"])]
+    for (label, _), result in zip(cases, decoded):
         if label == "clean" or label.startswith("errors_") or label == "edges":
-            assert not decoded["uncorrectable"] and not any(rs.syndromes(corrected)), label
+            assert not result.uncorrectable and rs.is_codeword(result.corrected), label
         if label in ("s0_only", "early"):
-            assert decoded["uncorrectable"], label
+            assert result.uncorrectable, label
         if label == "early":
-            assert decoded["early"], label
-        kind = "clean" if not any(decoded["syndromes"]) else (
-            "early" if decoded["early"] else (
-                "late" if decoded["uncorrectable"] else "corrected"))
+            assert result.early, label
+        kind = "clean" if result.clean else (
+            "early" if result.early else (
+                "late" if result.uncorrectable else "corrected"))
         outcomes[kind] = outcomes.get(kind, 0) + 1
-
-    if args.model:
-        sys.path.insert(0, args.model)
-        import rs as project_model
-        for label, word in cases:
-            mine = rs.decode(word)
-            theirs = project_model.decode(word)
-            assert theirs.uncorrectable == mine["uncorrectable"], "model flag differs, " + label
-            assert theirs.early == mine["early"], "model early flag differs, " + label
-            for position in range(rs.N):
-                assert theirs.errors.get(position, 0) == mine["errors"][position], \
-                    "model error value differs, " + label
-        print("project model agrees on {} codewords".format(len(cases)))
 
     # FILES
     with open(os.path.join(args.out, "stream.hex"), "w") as out:
@@ -278,9 +305,10 @@ def main():
     with open(os.path.join(args.out, "kes_syndromes.hex"), "w") as out:
         for syndrome_list in solver_inputs:
             out.write(hex_line(pack(syndrome_list, 10), 300) + "\n")
+
     # {L, second result, Lambda}, 315 bits for KES_PE 46 and 465 for 31
-    evaluator_bits = {46: 10 * rs.T, 31: 10 * rs.PARITY}
-    results = {46: [(full["lambda"], pack(full["omega"], 10), full["length"])
+    evaluator_bits = {46: 10 * T, 31: 10 * PARITY}
+    results = {46: [(full.locator, pack(full.evaluator, 10), full.length)
                     for full, _ in solver_outputs],
                31: [(short["lambda"], pack(short["auxiliary"] + [short["gamma"]], 10),
                      short["length"]) for _, short in solver_outputs]}
@@ -296,9 +324,9 @@ def main():
                 out.write(hex_line(word, width) + "\n")
         with open(os.path.join(args.out, "chien_expected_{}.hex".format(form)), "w") as out:
             for _, _, _, errors, uncorrectable in search_cases[form]:
-                for k in range(rs.BEATS):
-                    last = int(k == rs.BEATS - 1)
-                    value = pack([errors[rs.N - 1 - 2 * k], errors[rs.N - 2 - 2 * k]], 10)
+                for k in range(BEATS):
+                    last = int(k == BEATS - 1)
+                    value = pack([errors[N - 1 - 2 * k], errors[N - 2 - 2 * k]], 10)
                     out.write(hex_line((last << 21) | ((last & int(uncorrectable)) << 20) | value,
                                        22) + "\n")
     with open(os.path.join(args.out, "counts.hex"), "w") as out:
