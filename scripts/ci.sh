@@ -38,6 +38,19 @@ for tool in signoff yosys openroad verilator iverilog python3; do
     fi
 done
 
+# UNIT BENCHES
+# They run beside the steps below, on at most four threads, and are waited for
+# at the end.
+make unit >build/ci/unit_run.log 2>&1 &
+unit_pid=$!
+
+wait_for_unit() {
+    wait "$unit_pid"
+    local rc=$?
+    cat build/ci/unit_run.log
+    return $rc
+}
+
 # MODEL
 step model_rs python3 model/test_rs.py
 step model_block python3 model/test_fme.py
@@ -52,6 +65,7 @@ signoff_step early run signoff/amorgos_fme.toml --early build/flow/3_1_global_pl
 step floorplan_check make check-floorplan
 step floorplan_check_fails make test-check-floorplan
 step own_checks_fail make test-checks
+step unit wait_for_unit
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
