@@ -2,8 +2,16 @@ Amorgos-FME integration notes
 =============================
 
 ``amorgos_fme`` is delivered as a hardened block for eight abutted copies on the
-chip. `make views` writes the hand-off set from the final layout into
-``build/flow/views``, next to the GDS of `make finish`.
+chip. This note covers release 1.0, whose figures come from the release run r16
+(``make signoff`` in a fresh clone of commit ``3fc5013``). `make finish` writes
+the layout to ``build/flow/6_final.gds``, and `make views` writes the hand-off
+views from the final layout into ``build/flow/views``.
+
+Hand-off views
+--------------
+
+The views folder is emptied before the views are written, and then holds
+exactly these files:
 
 .. list-table::
    :header-rows: 1
@@ -22,40 +30,21 @@ chip. `make views` writes the hand-off set from the final layout into
      - parasitics from which each model was written
    * - ``amorgos_fme.sdc``
      - the functional mode as the models were timed
-   * - ``build/flow/6_final.gds``
-     - the layout
 
-Timing models
--------------
+Intermediate files (the measured input slews and the early delay arcs) go to
+``build/flow/views_scratch``. The run-time copies of the kit's cell libraries
+that the early models are written from are placed there too and deleted as soon
+as each early model is written, so no kit file is handed over.
 
-Each model is written by OpenROAD's ``write_timing_model`` in a session that
-loads its corner alone, since with several corners loaded every model gets the
-slow corner's clock-to-output. The session reads the functional constraints
-without their drivers and loads, because the model writer counts a port's driver
-and load into every arc, and the chip's netlist drives and loads the pins itself.
-In their place every input gets the slew that the specification's driver
-(``BUFx2_ASAP7_75t_R``) gives through that port's own net, measured in a first
-session of the same corner. The setup and hold arcs are written for one input
-slew, so this is the slew at which they hold.
+Reading the views
+-----------------
 
-A model arc has one delay, which the model writer takes from the late analysis.
-The block's early analysis takes the smaller end of each pin's capacitance
-range in the cell libraries, so its earliest clock-to-output is shorter, by up
-to 34 ps at SS (``out_uncorrectable``). A third session of each corner therefore
-reads run-time copies of the cell libraries with every capacitance range closed
-to its smaller end, and writes a model whose delay arcs are the block's early
-ones. ``flow/early_view.py`` takes those delay arcs and the constraint and
-clock-tree arcs of the corner's model, which are right as written, into the
-early model.
-
-Things to know when timing the chip from the models:
-
-* The arcs are the late timing of the corner, without OCV derates. The chip's
-  derates apply to the model as to its own cells.
 * Each corner's early model is read beside its model, as the library of the
   early analysis (``read_liberty -max amorgos_fme_ff.lib`` and
   ``read_liberty -min amorgos_fme_ff_early.lib``). Without it, hold on paths
-  from the block's outputs is optimistic by up to the figure above.
+  from the block's outputs is optimistic by up to 34 ps at SS.
+* The arcs are the corner's timing without OCV derates. The chip's derates apply
+  to the models as to its own cells.
 * ``clk`` and ``pclk`` carry the block's clock insertion in their arcs, and must
   be timed with propagated clocks.
 * ``rst_n`` and ``presetn`` are asserted asynchronously and released through
@@ -63,27 +52,79 @@ Things to know when timing the chip from the models:
   block bounds its own reset wires to 450 ps from the pin.
 * ``scan_en`` is held at 0 in the models. Shift timing is the block's own
   (``constraints/shift.sdc``).
+* The models were written without input drivers or output loads, since the
+  chip's netlist drives and loads the pins itself. Every input's setup and hold
+  arcs hold at the slew that the specification's driver (``BUFx2_ASAP7_75t_R``)
+  gives through that port's own net.
 
-How the models are checked
+How the models are written
 --------------------------
 
+Each model is written by OpenROAD's ``write_timing_model`` in sessions that load
+its corner alone, since with several corners loaded every model gets the slow
+corner's clock-to-output. A first session extracts the parasitics and measures
+the input slews. The second reads the functional constraints without their
+drivers and loads, applies the measured slews and writes the model. A model arc
+has one delay, which the writer takes from the late analysis, while the block's
+early analysis takes the smaller end of each pin's capacitance range. A third
+session therefore reads run-time copies of the cell libraries with every
+capacitance range closed to its smaller end and writes the early delay arcs.
+``flow/early_view.py`` joins those delay arcs with the constraint and clock-tree
+arcs of the corner's model into the early model.
+
+Abutment and clock skew
+-----------------------
+
+The chain pins of the west and east edges share offsets and layer (M4), so the
+copies connect without routing. The abstract gives ``VDD`` and ``VSS`` on the
+block's M6 and M7 straps, where the chip's grid connects.
+
+The hop check below times two abutted copies with the clock reaching both at the
+same time, with the specification's uncertainty (27 ps setup, 8 ps hold) and 5%
+OCV already applied. Its slack is therefore the budget for the chip's clock
+skew between neighbouring copies, measured between their ``clk`` pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiving copy's clock against the sending copy's
+     - budget at SS
+     - budget at FF
+     - limited by
+   * - later
+     - 226.1 ps
+     - 119.0 ps
+     - hop hold
+   * - earlier
+     - 366.5 ps
+     - 575.5 ps
+     - hop setup
+
+The chip's tree must therefore clock the receiving copy no more than 119 ps
+later and no more than 366 ps earlier than the sending copy. A later receiving
+clock gains setup and an earlier one gains hold by the same amount. At SS the
+hop takes 372 ps in the sending copy and 123 ps of setup in the receiving one,
+495 ps of the 862 ps left after uncertainty.
+
+Checks of the views
+-------------------
+
 `make -f scripts/checks.mk check-views` times each model, with its early model
-for the early analysis, and the routed block under one set of port constraints (``scripts/port_timing.sdc``): clocks at the
-ports, every input at 0 ps from its clock with the specification's driver,
-every output at 0 ps into 4 fF, no derates. For every port bit it compares the
-worst setup and hold slack, which must agree within 10 ps. A port that is timed
-in only one of the two fails the check.
+for the early analysis, and the routed block under one set of port constraints
+(``scripts/port_timing.sdc``): clocks at the ports, every input at 0 ps from its
+clock with the specification's driver, every output at 0 ps into 4 fF, no
+derates. For every port bit it compares the worst setup and hold slack, which
+must agree within 10 ps. A port that is timed in only one of the two fails the
+check. In `make signoff` the block side uses sign-off's parasitics at SS and FF.
 
 `make -f scripts/checks.mk check-hop` joins two instances of a model and its
-early model, the west
-one's chain outputs on the east one's chain inputs, with the clock reaching
-both at the same time. It times all 65 bits of the hop with the specification's
-uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the models, at SS and FF.
+early model, the west one's chain outputs on the east one's chain inputs, and
+times all 65 bits of the hop at SS and FF as described above.
 
 Both checks fail on their cases in ``tests/cases/checks``: a fast model filed as
 the slow one, and a block whose chain output passes 48 buffers.
 
-Results of the clean rebuild, run r14, with sign-off's parasitics at SS and FF:
+Results of the release run r16:
 
 .. list-table::
    :header-rows: 1
@@ -106,15 +147,30 @@ Results of the clean rebuild, run r14, with sign-off's parasitics at SS and FF:
      - +119.0 ps
 
 Without the early models the early side of the outputs differed by up to
-33.9 ps at SS (run r13). At SS the hop takes 372 ps in the sending copy and
-123 ps of setup in the receiving one, 495 ps of the 862 ps left after
-uncertainty. The specification's estimate of 760 ps used the whole input budget
-of the receiver, which needs far less of it.
+33.9 ps at SS (run r13).
 
-Abutment
---------
+Estimates
+---------
 
-The chain pins of the west and east edges share offsets and layer (M4), so the
-copies connect without routing. The chip's clock tree should reach neighbouring
-copies within the hop's margin. The abstract gives ``VDD`` and ``VSS`` on the
-block's M6 and M7 straps, where the chip's grid connects.
+The SRAM macros have typical-only Liberty views, which the constraints derate by
+10% at SS and FF (Amorgos-FME specification, Memories). Every port meets a
+register before any SRAM, so the models' port arcs do not rest on these views.
+The following figures do, and are estimates:
+
+* setup and hold slack of the block's paths into and out of the seven SRAMs;
+* the block's power (46.9 mW on the workload) and the static IR drop (0.60%)
+  computed from it;
+* the clock tree's insertion and skew at the SRAM clock pins, which load the
+  tree with their typical pin capacitance.
+
+What was not checked
+--------------------
+
+* The chip was not timed flat with the block's netlist and parasitics. Hold
+  inside the block has 7.8 ps of margin at FF, and flat timing at the chip can
+  read a few picoseconds worse than the block alone.
+* The hop check takes both copies' clocks as arriving together. The chip's skew
+  between neighbours must be held to the budget above by the chip's own timing.
+* The views were checked against the block at SS, TT and FF with the
+  functional constraints only. The shift mode has no model.
+* The drop of the chip's M8 and M9 grid adds to the block's own 0.60%.

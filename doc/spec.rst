@@ -483,9 +483,12 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for 52%
-utilization of the core by cells and macros at the first synthesis. With about
-7,500 um2 of cells and 5,969 um2 of SRAM the die is close to 197 x 131 um; the
-flow derives the final figure from the synthesized area.
+utilization of the core by cells and macros at synthesis. The plan's estimate of
+7,500 um2 of cells gave about 197 x 131 um. The synthesized netlist of the frozen
+RTL has 8,201 um2 of cells and 5,969 um2 of SRAM, and the flow derives the outline
+from it: 204.768 x 136.620 um (27,975 um2), with 51.1% starting utilization once
+the row count is rounded (release run r16). This outline is the specification's
+die-area limit.
 
 .. code-block:: text
 
@@ -575,8 +578,28 @@ elements the solver takes about 16,000 and the Chien search about 2,000 more,
 since it evaluates the 29 terms of ``B`` in place of the 15 of the evaluator. 31
 comes nearest, and throughput is the same. The mask tester (about 14,900 cells,
 mostly the 30 hexagon tests a cycle) and the image queues (about 11,300) are
-larger than the first estimates. Hold repair at the 614 SRAM inputs adds about
-2,000 to 3,000 buffers after synthesis, outside these figures.
+larger than the first estimates, so the synthesized netlist has 58,267 cells
+without buffers and 64,170 with them (run r03) against the planned 53,000, which
+stays the target. Nothing was added to reach a size or removed to meet one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - run
+   * - synthesis, without and with buffers
+     - 58,267 and 64,170
+     - r03
+   * - detailed placement, scan flops and repair buffers, without taps
+     - 61,760
+     - r16
+   * - hold buffers of the clock-tree stage, the routing stage and the ECO
+     - 2,638, 1,073 and 6 (3,717)
+     - r16
+   * - final layout, without taps and fillers
+     - 66,325
+     - r16
 
 RTL freeze
 ----------

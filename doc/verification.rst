@@ -189,7 +189,8 @@ What the bench does not check
 
 * No run commits enough hits to set bit 32 of a hit counter, so ``HITS_HI``
   reads 0 throughout and the 48-bit wrap is not reached. The 32-bit wrap of
-  ``CODEWORDS`` is not reached either.
+  ``CODEWORDS`` is not reached either. The counters unit bench covers these at
+  the unit level (see below); the top-level wiring of bits 47:32 is not seen.
 * ``MISSING_MARKERS`` is not driven to saturation. Every missing marker needs a
   framed codeword of 272 beats and one beat more, so 0xFFFF takes 17,891,055
   cycles (15.9 ms). At the counters run's rate of about 100,000 cycles a second
@@ -220,7 +221,71 @@ What the bench does not check
     before any request can arrive, and pipeline flags that flush long before a
     framed beat reaches them;
   - the capture of a hit counter's bits 47:32 moved from reads to writes of
-    ``HITS_LO``, since those bits stay 0 (see the first item).
+    ``HITS_LO``, since those bits stay 0 (see the first item). The counters
+    unit bench fails on this mutant.
 * Sign-off's ``gatesim`` and ``coverage`` checks passed on the netlist and RTL of
   run r06 (run r09), with 99.3% of lines and 99.0% of branches covered. The
   counters run has not been simulated on a netlist.
+
+Unit benches
+------------
+
+``make unit`` runs the unit benches in ``tests/unit`` one after another, each
+on at most four threads, and fails if any bench fails or is missing. CI runs it
+beside its other steps. It took about 3.5 minutes from empty build folders with
+the machine shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bench
+     - checks
+   * - control
+     - lint of the control units, SRAM wrappers against the macro models, the
+       synchronizers, the eye tiles and the APB front end with the register
+       file, in Icarus and in Verilator with seeds 1 to 3
+   * - datapath
+     - lint, framing, record buffer, mask tester (also with unknown inputs in
+       Icarus) and summary chain, seeds 1 to 3
+   * - counters
+     - the 48-bit hit counters and ``CODEWORDS`` across their carries and wraps,
+       with the mutants below
+   * - decoder
+     - syndrome unit, both solver forms (``KES_PE`` 46 and 31), Chien search at
+       both decode delays, and the three units chained, against vectors from
+       the reference model
+   * - not run by ``make unit``
+     - the decoder's Icarus runs (about 6 minutes a form) and the control fault
+       script
+
+The counters bench connects ``fme_apb``, ``fme_regs`` and ``fme_mask``,
+deposits each hit counter at 0x0000_FFFF_FFF0 and at 0xFFFF_FFFF_FFF0 and
+``CODEWORDS`` at 0xFFFF_FFF0, and commits once a cycle. It places the carry into
+bit 32, the 48-bit wrap and the 32-bit wrap at every ``clk`` offset from before
+the ``HITS_LO_e`` read's setup to after the ``HITS_HI_e`` read completes, for
+every counter and for gaps of 0, 1, 2, 3 and 5 idle ``pclk`` cycles between the
+reads. Every pair must return the value counted in the cycle before the core's
+acknowledge rises for the low read, and both counters are compared with the
+bench's own count in every cycle. Verilator checks about 2,600 pairs a seed;
+Icarus runs one gap for each counter and starting value (519 pairs). The time
+from a beat to its commit is not given by the specification, so the bench
+measures it once and then requires it to stay the same. ``MUTANT=1`` runs the
+bench on five mutants of the capture (taken at the high read, a cycle late, a
+cycle early, never, on writes to ``HITS_LO_e``) and two that saturate in place
+of wrapping, and passes only if every one fails. All seven fail. The bench does
+not cover ``COUNTER_CLEAR`` or ``STAT_CLEAR`` during a pair, ``UNCORRECTABLE``
+at its wrap, commits weighted as corrected or uncorrectable, or a reset during
+a pair.
+
+The decoder benches take their expected values from the reference model, which
+holds both solver forms: the 3t+1 RiBM with the Forney value and the 2t+1 array
+with the Horiguchi-Koetter value that the RTL builds at ``KES_PE`` = 31. The
+model's tests hold the 2t+1 form to the 3t+1 form (``L`` always, Lambda when
+``L`` is at most 15) and its error values to Forney's. The project has no second
+Reed-Solomon decoder beside the model. Two cross-checks are kept on purpose: the
+model holds a plain Berlekamp-Massey solver that its tests compare with the
+RiBM, and the tests find one and two errors by exhaustive search to compare
+with the decoder. Each decoder bench failed once on a copy of
+its vectors with one expected bit flipped.
+
