@@ -143,7 +143,8 @@ requirement or a sign-off check is at risk, low otherwise.
      - medium
      - Reading the low word captures the upper 16 bits in the same cycle, and the
        high word returns the captured value.
-     - bench: counter pair read while commits arrive
+     - bench: counter pair read while commits arrive; counters unit bench:
+       the carry into bit 32 and both wraps at every cycle around a pair
    * - R-6
      - Judging the root count against the degree of Lambda passes syndromes with
        ``S_0 = 1`` and the rest zero, where ``L = 1`` and ``Lambda = 1``.
@@ -151,3 +152,56 @@ requirement or a sign-off check is at risk, low otherwise.
      - The codeword is uncorrectable if ``L > 15`` or if the number of roots in
        the 544 positions differs from ``L``.
      - model test and bench: the ``S_0``-only pattern
+
+Review of the signed-off block
+------------------------------
+
+The signed-off block, its hand-off set and its documents were read again before
+release 1.0. The cases are marked S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The views stage wrote its run-time copies of the cell libraries into the
+       views folder that the chip takes, so the hand-off set held kit files.
+     - medium
+     - The copies and the other intermediate files go to a scratch folder, the
+       copies are deleted once the early model is written, and the views folder
+       is emptied before each run.
+     - release run r16: the views folder holds exactly the thirteen files that
+       the integration notes list
+   * - S-2
+     - ``HITS_HI`` reads 0 in every bench run, so the capture of bits 47:32 across
+       a carry into bit 32, the 48-bit wrap and the 32-bit wrap of ``CODEWORDS``
+       were never seen.
+     - medium
+     - A unit bench deposits the counters below their carries and wraps and
+       places the carry at every cycle around a read pair.
+     - counters unit bench in CI; fails on five capture mutants and two wrap
+       mutants
+   * - S-3
+     - The specification still gave the plan's outline (197 x 131 um) and hold
+       buffer estimate.
+     - low
+     - The built outline, cell counts and hold buffers, each with its run.
+     - specification, Floorplan and Sizes
+   * - S-4
+     - The integration notes left the clock skew between neighbouring copies as
+       the hop's margin without a figure.
+     - medium
+     - The skew budget in both directions at SS and FF, from the hop check.
+     - integration notes, Abutment and clock skew
+   * - S-5
+     - The unit benches were run by nothing in CI, and the decoder benches had
+       a second Reed-Solomon implementation as their reference.
+     - medium
+     - ``make unit`` in CI, and the decoder benches' expected values from the
+       reference model, which now holds the 2t+1 solver form.
+     - CI step ``unit``; model tests of the 2t+1 form
