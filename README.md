@@ -65,7 +65,7 @@ SRAMs rest on their typical-only views and are estimates.
 | `tb/` | the self-checking testbench and the replace-on-write SRAM models |
 | `model/` | the bit-accurate reference model, its tests, and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py`, and bad inputs for the own checks |
-| `tests/unit/` | unit benches of the decoder, datapath and control units |
+| `tests/unit/` | unit benches of the decoder, datapath, control and counter units (`make unit`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's `flow.sdc` |
 | `flow/` | ORFS settings for synthesis, and the project's Tcl stages after it |
 | `scripts/` | the project's own checks and CI |
@@ -87,9 +87,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, `signoff run signoff/amorgos_fme.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
-check (`make check-floorplan`), and every own check on its bad inputs (`make
-test-checks`, `make test-check-floorplan`), and closes with a passed/failed
-count.
+check (`make check-floorplan`), every own check on its bad inputs (`make
+test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
+benches (`make unit`, with the counters bench's mutants), and closes with a
+passed/failed count.
 
 `make signoff` builds every stage to GDS and the views, ECO included, runs the
 whole sign-off and then the own checks, and took 77 minutes on eight threads
