@@ -175,7 +175,7 @@ release 1.0. The cases are marked S.
      - The copies and the other intermediate files go to a scratch folder, the
        copies are deleted once the early model is written, and the views folder
        is emptied before each run.
-     - release run r16: the views folder holds exactly the thirteen files that
+     - release run r16: the views folder holds exactly the twelve files that
        the integration notes list
    * - S-2
      - ``HITS_HI`` reads 0 in every bench run, so the capture of bits 47:32 across
