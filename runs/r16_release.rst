@@ -26,10 +26,16 @@ sign-off's ``lock`` check had nothing to compare (N/A), and the verdict counted
 run again in it (27 minutes). Every stage's stamp held, so nothing was rebuilt, and sign-off
 and the own checks ran again with the lock compared.
 
+In the same place ``signoff run signoff/amorgos_fme.toml --release`` then applied
+the release bars, under which nothing may be open, and gave SIGNOFF PASS with
+29 checks and the same figures. Sign-off's deck ran on 59 of the die's 294
+windows in each run, drawn from the default seed.
+
 The verdicts and the own checks::
 
    first run:  SIGNOFF PASS amorgos_fme: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    second run: SIGNOFF PASS amorgos_fme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   --release:  SIGNOFF PASS amorgos_fme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  lock         2 of 2 items passed
    PASS  goals        4 of 4 items passed
    PASS slvt: SLVT share 9.21% (6111 of 66325), limit 32%
