@@ -174,3 +174,6 @@ What was not checked
 * The views were checked against the block at SS, TT and FF with the
   functional constraints only. The shift mode has no model.
 * The drop of the chip's M8 and M9 grid adds to the block's own 0.60%.
+* Sign-off's design-rule deck runs on a draw of 59 of the die's 294 windows.
+  Four draws passed on the release layout (the default and seeds 2 to 4), which
+  does not cover every window.

@@ -29,7 +29,9 @@ and the own checks ran again with the lock compared.
 In the same place ``signoff run signoff/amorgos_fme.toml --release`` then applied
 the release bars, under which nothing may be open, and gave SIGNOFF PASS with
 29 checks and the same figures. Sign-off's deck ran on 59 of the die's 294
-windows in each run, drawn from the default seed.
+windows in each run, drawn from the default seed. Three more draws of the deck
+alone (``--only drc --seed`` 2, 3 and 4) passed as well, each on 59 windows.
+How many windows the four draws share was not counted.
 
 The verdicts and the own checks::
 
