@@ -147,19 +147,27 @@ clean-flow:
 include flow/backend.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
+include eco/eco.mk
 
 # SIGN-OFF
-# The whole run, then the project's own checks on the final layout. Both run
-# even when the first fails, and either failing fails the target.
+# Release 1.0, then the image-freeze ECO on its database. Each is the whole
+# sign-off run followed by the project's own checks on its layout. Every part
+# runs even when one before it fails, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/amorgos_fme
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff
-signoff: finish views
+.PHONY: signoff signoff-1.0
+signoff-1.0: finish views
 	status=0; \
 	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	spef=$(SIGNOFF_OUT)/parasitics/SS.spef; \
 	$(MAKE) -k --no-print-directory checks SHIFT_SPEF=$$spef CLOCK_SPEF=$$spef \
 	  VIEWS_SPEF_ss=$$spef VIEWS_SPEF_ff=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	  SCAN_CHAINS=$(BUILD)/logs/3_1_global_place.log || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -1,0 +1,13 @@
+include = ["signoff/amorgos_fme.limits.toml", "signoff/amorgos_fme.setup.toml"]
+design = "build/eco/design.json"
+
+# The patched copy's synthesis is the equivalence reference, and the layout is
+# the ECO on the release 1.0 database.
+[files]
+synth = "build/eco/1_synth.v"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
