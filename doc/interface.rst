@@ -204,7 +204,7 @@ Reset values are 0 unless stated.
    * - 0x0004
      - ``CTRL``
      - RW
-     - [0] ``ENABLE``, [10:8] ``INSTANCE``
+     - [0] ``ENABLE``, [1] ``EYE_FREEZE`` (release 1.1), [10:8] ``INSTANCE``
    * - 0x0008
      - ``COMMAND``
      - WO, reads 0
@@ -212,7 +212,7 @@ Reset values are 0 unless stated.
    * - 0x000C
      - ``STATUS``
      - RO
-     - [0] ``FRAMED``, [1] ``APPLY_PENDING``, [2] ``EYE_CLEAR_BUSY``
+     - [0] ``FRAMED``, [1] ``APPLY_PENDING``, [2] ``EYE_CLEAR_BUSY``, [3] ``EYE_FROZEN`` (release 1.1)
    * - 0x0010
      - ``CODEWORDS``
      - RO
@@ -268,6 +268,63 @@ returns the staged value, not the working one.
 An image word at ``0x2000 + 4i`` holds the counts of phase bin ``i[10:5]`` and
 voltage bins ``2 i[4:0]`` (bits 15:0) and ``2 i[4:0] + 1`` (bits 31:16).
 
+Release 1.0 has neither ``EYE_FREEZE`` nor ``EYE_FROZEN``. There ``CTRL[1]`` and
+``STATUS[3]`` read 0 and a write to ``CTRL[1]`` is ignored.
+
+Image freeze
+------------
+
+Software reads the 2,048 image words one transfer at a time while traffic
+continues, so without a freeze the words it collects come from different times.
+``EYE_FREEZE`` stops new entries into the image, and ``EYE_FROZEN`` tells
+software when the image has stopped changing.
+
+The freeze acts only on the tiles' queue inputs. Hit counters, statistics, the
+summary records on the chain (which count every changed UI of their codeword)
+and every ``out_*`` port behave as in release 1.0. With ``EYE_FREEZE`` at 0 every
+port and register behaves as in release 1.0, cycle for cycle, in functional
+mode.
+
+Cycles below are ``clk`` cycles, and W is the cycle in which the core takes the
+``CTRL`` write, one cycle before it raises its acknowledge. A changed UI is
+offered to the tiles three cycles before its beat leaves ``out_*``.
+
+* Set. ``EYE_FREEZE`` is 1 from cycle W+1. A changed UI offered in cycle W or
+  earlier (its beat on ``out_*`` in cycle W+3 or earlier) is entered as in
+  release 1.0, and reaches the image or is counted in ``EYE_DROPS_q`` if its
+  queue is full. A changed UI offered in cycle W+1 or later is neither entered
+  nor counted in ``EYE_DROPS_q``.
+* Entries. An entry in a queue, in a read-modify-write, or in the tile's
+  arrival register between the freeze gate and its queue still reaches the
+  image. ``EYE_DROPS_q`` takes its last increment at the end of cycle W+2.
+* ``EYE_FROZEN`` reads 1 when ``EYE_FREEZE`` is 1, no sweep is pending or
+  running (``EYE_CLEAR_BUSY`` is 0), and in every tile the arrival register is
+  empty, the queue is empty and no read-modify-write is in flight. It is
+  sampled in the cycle in which the core takes the ``STATUS`` read, and is 1
+  from cycle W+1 at the earliest. While it reads 1, the image changes only by
+  an ``EYE_CLEAR`` sweep, and image reads leave it at 1.
+* Clear. A ``CTRL`` write with ``EYE_FREEZE`` = 0, taken in cycle C, makes
+  ``EYE_FROZEN`` 0 from cycle C+1, and changed UIs offered from cycle C+1 (their
+  beats on ``out_*`` from C+4) are entered again.
+* The changed UIs offered while the freeze is in effect are missing from the
+  image and from ``EYE_DROPS_q`` only.
+
+Software reads one consistent image in this sequence:
+
+#. Write ``CTRL`` with ``EYE_FREEZE`` = 1 and the ``ENABLE`` and ``INSTANCE``
+   values in use.
+#. Read ``STATUS`` until ``EYE_FROZEN`` reads 1. After each read that shows 0,
+   read ``CTRL``, and stop if ``EYE_FREEZE`` reads 0, since a core reset has
+   cleared it and the poll would not end.
+#. Read the image words.
+#. Read ``STATUS`` again. Keep the image only if ``EYE_FROZEN`` still reads 1
+   and no transfer since step 1 completed with ``apb_slverr`` = 1.
+#. Write ``CTRL`` with ``EYE_FREEZE`` = 0.
+
+A core reset alone, between two transfers, clears ``EYE_FREEZE`` and starts a
+sweep, and no transfer need see an error. The final ``STATUS`` read then shows
+``EYE_FROZEN`` = 0, which is how software learns that the image is mixed.
+
 Where requests meet
 -------------------
 
@@ -313,6 +370,27 @@ Where requests meet
    * - ``EYE_CLEAR``
      - written while a sweep is busy
      - no effect
+   * - image tile queue
+     - ``EYE_FREEZE`` and new entries
+     - entries offered from the cycle after the ``CTRL`` write are neither entered nor counted as drops; entries past the gate still reach the image
+   * - image
+     - ``EYE_CLEAR`` while ``EYE_FROZEN`` is 1
+     - ``EYE_FROZEN`` reads 0 while ``EYE_CLEAR_BUSY`` is 1, and 1 again once the sweep ends, with every count 0
+   * - image
+     - ``EYE_CLEAR`` while the freeze waits for its queues
+     - the sweep waits for no read-modify-write in flight and holds the queues; they drain afterwards into the cleared image, and ``EYE_FROZEN`` rises once they are empty
+   * - ``EYE_FROZEN``
+     - image read
+     - no effect; a read is not a read-modify-write
+   * - ``EYE_DROPS_q``
+     - ``STAT_CLEAR`` while frozen
+     - cleared as in release 1.0, and it stays 0 while the freeze holds
+   * - ``EYE_FREEZE``
+     - core reset
+     - cleared to 0, and the reset's sweep clears the image; ``EYE_FROZEN`` reads 0
+   * - ``EYE_FREEZE``
+     - APB reset alone
+     - no effect on the freeze, ``EYE_FROZEN`` or the image
    * - APB front end
      - a transfer and the core reset
      - the transfer completes with ``apb_slverr`` = 1 unless the acknowledge was already seen
@@ -489,10 +567,18 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
      - out
      - 1, 32
      - the word read, with a one-cycle pulse
+   * - ``freeze``
+     - in
+     - 1
+     - ``CTRL.EYE_FREEZE`` (release 1.1)
    * - ``clear_busy``
      - out
      - 1
      - ``STATUS.EYE_CLEAR_BUSY``
+   * - ``frozen``
+     - out
+     - 1
+     - ``STATUS.EYE_FROZEN`` (release 1.1)
    * - ``drop_counts``
      - out
      - 64
@@ -526,11 +612,11 @@ decoded codeword appear ``DECODE_DELAY`` cycles after the beat was on
    * - settings and command pulses
      - out
      -
-     - ``enable``, ``instance_number``, ``stage_*``, ``apply_command``, ``counter_clear``, ``clear_command``, ``stat_clear``
+     - ``enable``, ``instance_number``, ``stage_*``, ``apply_command``, ``counter_clear``, ``clear_command``, ``stat_clear``, and ``eye_freeze`` in release 1.1
    * - status, events and counters
      - in
      -
-     - ``framed``, ``apply_pending``, ``clear_busy``, the event pulses, ``hit_counts``, ``drop_counts``
+     - ``framed``, ``apply_pending``, ``clear_busy``, the event pulses, ``hit_counts``, ``drop_counts``, and ``eye_frozen`` in release 1.1
    * - ``read_request``, ``read_index``, ``read_done``, ``read_data``
      - out, out, in, in
      - 1, 11, 1, 32

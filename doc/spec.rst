@@ -284,6 +284,30 @@ codeword) drains at 0.28 updates a cycle against 0.5. Only bursts of corrected
 symbols in consecutive beats of one quarter drop entries, and every such drop is
 counted.
 
+Image freeze
+------------
+
+Release 1.1 adds ``CTRL.EYE_FREEZE`` and ``STATUS.EYE_FROZEN``, so that software
+can read one consistent image while traffic continues. Reading the 2,048 words
+takes about 2,048 transfers of some 25 ns, over 50,000 ``clk`` cycles or about
+190 codewords, so without the freeze the words come from different times.
+
+* Gate. The freeze gates each tile's arrival register, the register between
+  the ranking of a beat's changed UIs and the queue insert. While
+  ``EYE_FREEZE`` is 1 that register stays empty, so a changed UI is neither
+  queued nor dropped, and ``EYE_DROPS_q`` does not move. Whatever has passed
+  the gate (the arrival register, the queue, a read-modify-write) still
+  reaches the image.
+* Frozen. ``EYE_FROZEN`` is the freeze with every tile empty: no arrival
+  entry, an empty queue, no read-modify-write in flight, and no sweep pending or
+  running. A queue drains 16 entries in about 32 cycles, so it follows the
+  freeze within some 40 cycles.
+* Everything else. The gate sits on the queue branch only. The hit counters,
+  the statistics, ``out_*`` and the summary records, which count every changed
+  UI of their codeword, behave as in release 1.0.
+
+The interface description gives the exact cycles and the software sequence.
+
 Summary chain
 -------------
 
@@ -608,6 +632,38 @@ The RTL is frozen at commit ``0cecfd9`` (``KES_PE`` = 31), the RTL of the first
 routed block, on which the whole sign-off run passed. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is recorded with
 it.
+
+Release 1.1 as an ECO
+---------------------
+
+Chip integration works from the 1.0 abstract and views, so the freeze is made as
+a functional ECO on the 1.0 routed database, which keeps its pins, outline,
+grid, clock tree and placement.
+
+* Sources. The 1.0 RTL and every 1.0 script stay as they are, and ``make``
+  still rebuilds the 1.0 database. The RTL, testbench and unit-bench changes are
+  one patch (``eco/image_freeze.patch``), which ``make eco-src`` applies to a copy
+  in ``build/eco/src``. The copy is synthesized with the 1.0 settings as the
+  equivalence reference, and its bench, coverage and mutants are the ECO's.
+* Netlist change. The ECO script (``eco/image_freeze.tcl``) reads the rebuilt
+  1.0 database with sign-off's own extraction of it and adds the cells by hand.
+  They are one register for ``EYE_FREEZE`` with its next-state logic, an AND
+  gate in front of each of the 56 arrival-register inputs (10 valid bits and 4
+  count bits in each tile) with one buffer of ``!EYE_FREEZE`` per tile, the
+  empty test of each tile, and one term each in the read data of ``CTRL[1]`` and
+  ``STATUS[3]``. The decode of ``CTRL`` and the reset are taken from the nets
+  that already drive the ``ENABLE`` register.
+* Place and route. Each new cell starts at the mean place of the cells it
+  connects and is legalized into free sites with every start cell locked. The
+  nets whose pins changed lose their wires and are routed again incrementally.
+  Fill, GDS and the hand-off views then follow with the 1.0 scripts.
+* Register. The ``EYE_FREEZE`` register is a plain flip-flop on a leaf of the
+  existing clock tree (the leaf of ``ENABLE``), off the scan chains, so that
+  the chains keep their 1.0 length and polarity and the chip's test patterns
+  stay valid. It is the only register that scan does not reach.
+* Sign-off. The ECO has its own configuration (``signoff/amorgos_fme_eco.toml``)
+  with the same locked limits, a ``[frozen]`` table whose start is the 1.0
+  database, and its own goals.
 
 Verification
 ------------
