@@ -36,20 +36,29 @@ eco-unit: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/unit/unit.mk unit
 
 # REFERENCE SYNTHESIS
-# The same flow settings as release 1.0, on the patched RTL.
+# The patched copy is synthesized with the 1.0 settings. The equivalence
+# reference is the 1.0 synthesized netlist in which the registers that the
+# patch adds or changes take their fan-in cones from that synthesis, since two
+# runs of the mapper give different structures for the unchanged Galois-field
+# logic, which a proof between them cannot decide.
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_ORFS_WORK := $(ROOT)/$(ECO_BUILD)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/amorgos_fme/base
 ECO_ORFS_REPORTS := $(ECO_ORFS_WORK)/reports/asap7/amorgos_fme/base
+ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef
 
 $(ECO_BUILD)/stamps/synth: $(ECO_DESIGN) FORCE
 	$(call eco_stamp,synth,$(ECO_DESIGN) $(ECO_RTL_FILES) flow/config.mk flow/synth_keep.tcl,$(DONT_USE_CELLS) $(FLOW_HOME))
 
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
+$(ECO_BUILD)/1_synth_patched.v: $(ECO_BUILD)/stamps/synth
 	$(ORFS) WORK_HOME=$(ECO_ORFS_WORK) VERILOG_FILES="$(abspath $(ECO_RTL_FILES))" clean_synth
 	$(ORFS) WORK_HOME=$(ECO_ORFS_WORK) VERILOG_FILES="$(abspath $(ECO_RTL_FILES))" $(ECO_ORFS_RESULTS)/1_2_yosys.v
 	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ECO_ORFS_REPORTS)/synth_stat.txt $(ECO_BUILD)/1_synth_stat.txt
+	cp $(ECO_ORFS_REPORTS)/synth_stat.txt $(ECO_BUILD)/1_synth_patched_stat.txt
+
+$(ECO_BUILD)/1_synth.v: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth_patched.v eco/reference_netlist.py
+	python3 eco/reference_netlist.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth_patched.v $@ \
+	  --lef $(ECO_LEFS) | tee $(ECO_BUILD)/1_synth_reference.txt
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 

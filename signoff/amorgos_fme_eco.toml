@@ -11,3 +11,19 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# GOALS
+# The patch's estimate is 89 cells and 207 rerouted nets: one output net for
+# each new cell, and the 118 existing nets that gain or lose a pin. The bounds
+# are twice that, and no start cell may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 178
+
+[[goal]]
+figure = "nets_rerouted"
+max = 414
