@@ -184,6 +184,30 @@ run r14 (96.7% of all mutants, 95.0% in control).
      - pass
      - 0.3
 
+Equivalence
+-----------
+
+Sign-off's ``equiv`` check proves the final netlist equal to the synthesized
+one at every compare point. Its ``rtl`` check, which compares the final netlist
+with the RTL itself, proved 19,895 of its 19,996 compare points in the release
+run r16. The other 101 rest on 64 random runs of 20,000 cycles each, which
+found no difference, and the check's report says so in a note:
+
+* 78 bits of the solver's discrepancy registers
+  (``u_kes.g_pe[*].g_body.delta_register``);
+* the four bits of the solver groups' ``delta0_copy`` and ``select_copy`` that
+  the proof did not reach;
+* 19 bits of the Chien search's ``eval_auxiliary`` registers.
+
+The next state of each is a sum of Galois-field products. The RTL writes it as
+the XOR of partial products, and the mapper turns that into a different tree of
+XOR, XNOR and AND-OR cells, so the proof has to match two unrelated XOR
+structures, which the SAT-based engine does not decide within its limits.
+``equiv`` has no such gap, because the final netlist keeps the synthesized
+structure of this logic. The same holds for the image-freeze ECO, whose ``rtl``
+check compares the ECO netlist with the patched RTL and leaves the same kind of
+points to the random runs.
+
 What the bench does not check
 -----------------------------
 

@@ -107,8 +107,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(KLAYOUT_TECH)
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/logs/6_gds.log
 
-.PHONY: eco eco-finish eco-views eco-checks eco-signoff
-eco: $(ECO_BUILD)/5_3_eco.odb
+.PHONY: eco-route eco-finish eco-views eco-checks eco-signoff
+eco-route: $(ECO_BUILD)/5_3_eco.odb
 eco-finish: $(ECO_BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
@@ -153,3 +153,11 @@ eco-signoff: eco-src eco-synth eco-finish eco-views
 	$(MAKE) -k --no-print-directory checks $(ECO_CHECKS) SHIFT_SPEF=$$spef CLOCK_SPEF=$$spef \
 	  VIEWS_SPEF_ss=$$spef VIEWS_SPEF_ff=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	exit $$status
+
+# PICTURE OF THE CHANGED AREA
+$(ECO_BUILD)/reports/eco_changed.png: $(ECO_BUILD)/6_final.odb eco/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 \
+	  -log $(ECO_BUILD)/logs/picture.log eco/picture.tcl
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/reports/eco_changed.png

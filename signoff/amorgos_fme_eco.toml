@@ -11,6 +11,8 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.eye_freeze$_SDFFE_PN0P_"]
+reason = "the EYE_FREEZE register is the one sink that the ECO adds to the clock tree, on the existing leaf of the ENABLE register, without a new buffer"
 
 # GOALS
 # The patch's estimate is 89 cells and 207 rerouted nets: one output net for
