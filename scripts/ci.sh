@@ -39,9 +39,11 @@ for tool in signoff yosys openroad verilator iverilog python3; do
 done
 
 # UNIT BENCHES
-# They run beside the steps below, on at most four threads, and are waited for
-# at the end.
-make unit >build/ci/unit_run.log 2>&1 &
+# The image-freeze patch is applied to a copy first, so that the copy's unit
+# benches run after the 1.0 ones. They run beside the steps below, on at most
+# four threads, and are waited for at the end.
+step eco_src make eco-src
+( status=0; make unit || status=1; make eco-unit || status=1; exit $status ) >build/ci/unit_run.log 2>&1 &
 unit_pid=$!
 
 wait_for_unit() {
@@ -58,6 +60,11 @@ step model_vectors python3 model/gen_cases.py --check
 
 # FUNCTION
 signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# IMAGE-FREEZE ECO
+# The patched copy's bench, and the 1.0 bench on the patched RTL.
+signoff_step eco_function run signoff/amorgos_fme_eco.toml --only lock,design,bench --out build/ci/eco_function
+step eco_bench_1_0 eco/bench_release_1_0.sh
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
