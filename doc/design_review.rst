@@ -205,3 +205,67 @@ release 1.0. The cases are marked S.
      - ``make unit`` in CI, and the decoder benches' expected values from the
        reference model, which now holds the 2t+1 solver form.
      - CI step ``unit``; model tests of the 2t+1 form
+   * - S-6
+     - Sign-off's ``rtl`` check notes that 101 of its 19,996 compare points rest
+       on 20,000 random cycles and are not proved, and no document said so.
+     - low
+     - None in the design. The points are Galois-field sums in the solver and
+       the Chien search, whose mapped XOR structure the proof cannot match to
+       the RTL's. ``equiv`` proves them against the synthesized netlist.
+     - verification notes, Equivalence; README status
+
+Review of the image freeze
+--------------------------
+
+The plan for release 1.1, the image freeze made as an ECO on the 1.0 database,
+was reviewed in the same way before its patch was written. The cases are marked
+EF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EF-1
+     - A gate placed by slack one register ahead of the queues lets the
+       entries held in that register in after ``EYE_FROZEN`` reads 1, so the
+       image changes. Moved away from where the patch puts it, the gate also
+       changes that register's next state, and equivalence fails.
+     - high
+     - The patch fixes the gate at the arrival registers, and slack decides
+       only sizes and sites. ``EYE_FROZEN`` also needs every arrival register
+       empty.
+     - bench ``eye`` run: the freeze written at every offset of a burst, with
+       entries in the arrival registers, the queues and a read-modify-write;
+       ``equiv`` and ``rtl`` on the ECO netlist, and ``equiv`` failing on a copy
+       with one tile's gates inverted (run r17)
+   * - EF-2
+     - A core reset alone between two polls clears ``EYE_FREEZE`` without an
+       error, and the poll never ends. Between two image reads it lets the rest
+       of the image take new counts unseen.
+     - medium
+     - The poll stops when ``CTRL[1]`` reads 0, and software keeps the image
+       only if a final ``STATUS`` read still shows ``EYE_FROZEN``.
+     - bench ``reset_core`` run: a core reset alone during the poll and
+       between two image reads, where the final ``STATUS`` check must fail
+   * - EF-3
+     - ASAP7 scan flops have only ``QN``, so a chain that takes the new register
+       is one longer and every later bit is inverted, against the claim of
+       cycle-for-cycle behaviour.
+     - low
+     - The claim holds in functional mode. The new register is a plain
+       flip-flop off the chains, so the chains and the chip's test patterns
+       keep their 1.0 length and polarity.
+     - scan shift simulation on the ECO netlist with the 1.0 chains (run r17)
+   * - EF-4
+     - The summary records count every changed UI of their codeword and the
+       chain is unchanged, so a bench written from "frozen UIs are counted
+       nowhere" fails on the first corrected codeword during a freeze.
+     - low
+     - Frozen UIs are missing from the image and ``EYE_DROPS_q`` only.
+     - bench ``settings`` run: the freeze under sustained traffic, with the
+       record, counter and statistics scoreboards running throughout

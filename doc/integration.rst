@@ -2,10 +2,38 @@ Amorgos-FME integration notes
 =============================
 
 ``amorgos_fme`` is delivered as a hardened block for eight abutted copies on the
-chip. This note covers release 1.0, whose figures come from the release run r16
-(``make signoff`` in a fresh clone of commit ``3fc5013``). `make finish` writes
-the layout to ``build/flow/6_final.gds``, and `make views` writes the hand-off
-views from the final layout into ``build/flow/views``.
+chip. Release 1.1 is release 1.0 with the image freeze, made as an ECO on the
+1.0 routed database. `make finish` and `make views` write the 1.0 layout and
+views to ``build/flow``, and `make eco-finish` and `make eco-views` write the
+release 1.1 layout and views to ``build/eco``. This note gives the figures of
+the ECO run r17, and those of the 1.0 release run r16 where the ECO left them
+as they were.
+
+Release 1.1
+-----------
+
+The ECO keeps the pins, pin order, outline, power grid, clock tree and the
+place of every 1.0 cell. It adds 89 cells and reroutes 242 nets. For the chip
+this means:
+
+* The LEF abstract is the same file as in 1.0, so the floorplan and the
+  abutment stand as they are.
+* The netlist, the parasitics and the Liberty views are new. Every timing arc
+  of the Liberty views lies within 3.4 ps of 1.0's at SS, 2.4 ps at TT and
+  1.6 ps at FF, and the cell area grows by 8.4 um2.
+* The SDC names another reference register for its port budgets, with the same
+  budgets.
+* The scan chains keep their 1.0 length, order and polarity. The new
+  ``EYE_FREEZE`` register is a plain flip-flop off the chains, so the 1.0 test
+  patterns stay valid, and it is the one register that scan does not reach.
+
+Software reads one consistent image with ``CTRL.EYE_FREEZE`` and
+``STATUS.EYE_FROZEN``: set the freeze, poll ``EYE_FROZEN`` and stop if
+``CTRL[1]`` reads 0, read the image, read ``STATUS`` again and keep the image only
+if ``EYE_FROZEN`` is still 1 and no transfer returned ``apb_slverr``, then clear
+the freeze. The interface description (Amorgos-FME interface, Image freeze)
+gives the cycles. A core reset between two transfers clears the freeze without
+an error, and only the final ``STATUS`` read shows it.
 
 Hand-off views
 --------------
