@@ -15,3 +15,19 @@ amorgos_fme,setup_slack_ns,0.01651
 amorgos_fme,synth_cells,64170
 amorgos_fme,timed_endpoints,27078
 amorgos_fme,wire_length_um,426301
+amorgos_fme_eco,bench_latency_cycles,316
+amorgos_fme_eco,bench_uis_per_cycle,10
+amorgos_fme_eco,cell_area_um2,9017.92
+amorgos_fme_eco,core_area_um2,27754.3
+amorgos_fme_eco,die_area_um2,27975.4
+amorgos_fme_eco,excepted_endpoints,968
+amorgos_fme_eco,exceptions,14
+amorgos_fme_eco,hold_slack_ns,0.007779
+amorgos_fme_eco,latency_spread_cycles,0
+amorgos_fme_eco,max_delays_ns,1.3389
+amorgos_fme_eco,period_ns,0.8889
+amorgos_fme_eco,power_mw,46.888
+amorgos_fme_eco,setup_slack_ns,0.013376
+amorgos_fme_eco,synth_cells,64603
+amorgos_fme_eco,timed_endpoints,27080
+amorgos_fme_eco,wire_length_um,427463
