@@ -286,8 +286,9 @@ port and register behaves as in release 1.0, cycle for cycle, in functional
 mode.
 
 Cycles below are ``clk`` cycles, and W is the cycle in which the core takes the
-``CTRL`` write, one cycle before it raises its acknowledge. A changed UI is
-offered to the tiles three cycles before its beat leaves ``out_*``.
+``CTRL`` write, one cycle before it raises its acknowledge. The ports bound W
+only to within the transfer. A changed UI is offered to the tiles three cycles
+before its beat leaves ``out_*``.
 
 * Set. ``EYE_FREEZE`` is 1 from cycle W+1. A changed UI offered in cycle W or
   earlier (its beat on ``out_*`` in cycle W+3 or earlier) is entered as in
@@ -296,7 +297,12 @@ offered to the tiles three cycles before its beat leaves ``out_*``.
   nor counted in ``EYE_DROPS_q``.
 * Entries. An entry in a queue, in a read-modify-write, or in the tile's
   arrival register between the freeze gate and its queue still reaches the
-  image. ``EYE_DROPS_q`` takes its last increment at the end of cycle W+2.
+  image. A UI offered in cycle c that finds its queue full is counted in
+  ``EYE_DROPS_q`` at the end of cycle c+2, so the last increment comes at the
+  end of cycle W+2.
+* In flight. An update leaves its queue in the cycle that issues its read, and
+  is in flight in the two cycles after it, the second of which puts its write
+  on the SRAM pins.
 * ``EYE_FROZEN`` reads 1 when ``EYE_FREEZE`` is 1, no sweep is pending or
   running (``EYE_CLEAR_BUSY`` is 0), and in every tile the arrival register is
   empty, the queue is empty and no read-modify-write is in flight. It is
@@ -378,7 +384,7 @@ Where requests meet
      - ``EYE_FROZEN`` reads 0 while ``EYE_CLEAR_BUSY`` is 1, and 1 again once the sweep ends, with every count 0
    * - image
      - ``EYE_CLEAR`` while the freeze waits for its queues
-     - the sweep waits for no read-modify-write in flight and holds the queues; they drain afterwards into the cleared image, and ``EYE_FROZEN`` rises once they are empty
+     - the sweep waits for no read-modify-write in flight and holds the queues; they drain afterwards into the cleared image, and ``EYE_FROZEN`` rises once they are empty. A queue empties within about 35 cycles, faster than the core takes a second write, so software meets this case only while an earlier sweep holds the queues
    * - ``EYE_FROZEN``
      - image read
      - no effect; a read is not a read-modify-write

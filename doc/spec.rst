@@ -684,6 +684,10 @@ The testbench is self-checking against vectors from the reference model
 * each reset alone in mid-traffic and an access in the first cycle after each
   reset ends, both resets together, each at its minimum length from a random
   start state and in each cycle of an APB transfer.
+* in release 1.1, the image freeze under traffic, swept across bursts with
+  entries at every stage past the gate, against ``EYE_CLEAR``, ``STAT_CLEAR``
+  and each reset, and the software sequence's final check failing after a
+  core reset.
 
 Every run that checks output beats prints ``FIGURE latency_cycles``, which must
 be 316 in all of them.

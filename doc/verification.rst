@@ -184,6 +184,71 @@ run r14 (96.7% of all mutants, 95.0% in control).
      - pass
      - 0.3
 
+Image freeze
+------------
+
+Release 1.1's patch (``eco/image_freeze.patch``) adds the freeze's tests to the
+bench and the unit benches. The bench keeps the twelve runs and every check of
+release 1.0, with the freeze at 0, and folds the new tests into them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - freeze checks
+   * - ``+test=settings``
+     - The software sequence under back-to-back traffic: the freeze set while
+       changed UIs are offered during its transfer, both passes over the 2,048
+       image words equal and equal to the bench's image at the freeze,
+       ``EYE_DROPS_q`` unchanged, hit counters and statistics checked while
+       frozen, records and ``out_*`` in every cycle, then the release and
+       every bin entered since exact.
+   * - ``+test=eye``
+     - ``CTRL[1]`` read-back and ``STATUS[3]`` over an idle image; the freeze
+       swept across bursts of 15 changed UIs in one tile and in all four, with
+       a second burst while frozen, so that attempts find entries in the
+       arrival registers, the queues and a read-modify-write (EF-1);
+       ``EYE_CLEAR`` while frozen (never busy and frozen together, image 0
+       afterwards) and while freezing (the queued tail drains into the cleared
+       image); ``STAT_CLEAR`` while frozen.
+   * - ``+test=registers``
+     - ``0xFFFF_FFFE`` to ``CTRL`` reads back ``0x702`` with ``STATUS[3]`` at 1.
+   * - ``+test=reset_core``
+     - ``rst_n`` alone during the poll and during the image read, between two
+       transfers and inside one, at every cycle offset (EF-2). The sequence must
+       never keep the image, a poll must stop on ``CTRL[1]`` reading 0, no
+       transfer between two must see an error, and the final ``STATUS`` read must
+       show ``EYE_FROZEN`` at 0.
+   * - ``+test=reset_apb``
+     - ``presetn`` swept over eight image reads while frozen under traffic, with
+       ``CTRL``, ``STATUS[3]`` and the image unchanged.
+
+The summary records are checked against every changed UI of their codeword
+throughout (EF-4). The eye unit bench models ``frozen`` cycle for cycle from the
+freeze input, the SRAM pins and the drop counts, and raises and drops the
+freeze in every cycle from a beat to past the drain, at every offset from 3
+cycles before to 3 after a beat's arrival, with clears and 3,000 cycles of
+random freezes under traffic. The APB unit bench checks the register's timing
+against the acknowledge and the cycle in which ``STATUS[3]`` is sampled.
+
+``eco/bench_release_1_0.sh`` runs the unchanged 1.0 bench on the patched RTL.
+Eleven runs pass, and the ``registers`` run fails only on the read-back of
+``CTRL[1]``, which it sets, and which is ``EYE_FREEZE`` in release 1.1.
+
+On the patched copy ``design``, ``bench``, ``coverage`` (100% of 833 lines and
+311 branches) and ``mutants`` (96.7% and 95.0% on the default draw, no
+survivor in the freeze logic) pass, with 12.9 s of simulation for all runs.
+Each new check was seen to fail on at least one of 27 broken copies of the
+RTL (the gate removed or inverted, ``EYE_FROZEN`` ignoring the tiles or the
+sweep, the freeze kept over a core reset, the read-back broken, drops counted
+while frozen, a release ignored, and others).
+
+One limit stays. ``EYE_FROZEN`` rising a few cycles early, or the gate moved by
+one cycle, passes every top-level run and is caught by the unit benches alone.
+A queue drains in about 35 cycles, less than one APB round trip, and W is known
+from the ports only to within its transfer, so neither shows at the ports.
+
 Equivalence
 -----------
 
