@@ -224,8 +224,10 @@ release 1.0, with the freeze at 0, and folds the new tests into them:
      - ``presetn`` swept over eight image reads while frozen under traffic, with
        ``CTRL``, ``STATUS[3]`` and the image unchanged.
 
-The summary records are checked against every changed UI of their codeword
-throughout (EF-4). The eye unit bench models ``frozen`` cycle for cycle from the
+The reference model is unchanged, because the freeze decides only which of
+the changed UIs that the model's vectors give reach the image, and the bench's
+scoreboard follows that from the cycle of each offer. The summary records are
+checked against every changed UI of their codeword throughout (EF-4). The eye unit bench models ``frozen`` cycle for cycle from the
 freeze input, the SRAM pins and the drop counts, and raises and drops the
 freeze in every cycle from a beat to past the drain, at every offset from 3
 cycles before to 3 after a beat's arrival, with clears and 3,000 cycles of
@@ -237,8 +239,11 @@ Eleven runs pass, and the ``registers`` run fails only on the read-back of
 ``CTRL[1]``, which it sets, and which is ``EYE_FREEZE`` in release 1.1.
 
 On the patched copy ``design``, ``bench``, ``coverage`` (100% of 833 lines and
-311 branches) and ``mutants`` (96.7% and 95.0% on the default draw, no
-survivor in the freeze logic) pass, with 12.9 s of simulation for all runs.
+311 branches), ``gatesim`` (24 runs on the reference and the ECO netlist) and
+``mutants`` (96.7% and 95.0% on the default draw, with the two survivors of
+release 1.0 and none in the freeze logic) pass, with 12.9 s of simulation for
+all runs. Five more draws (seeds 2 to 6) passed the bars too, at 86.7% to 100%
+of all mutants, and left no survivor in the freeze logic.
 Each new check was seen to fail on at least one of 27 broken copies of the
 RTL (the gate removed or inverted, ``EYE_FROZEN`` ignoring the tiles or the
 sweep, the freeze kept over a core reset, the read-back broken, drops counted
