@@ -152,16 +152,23 @@ times all 65 bits of the hop at SS and FF as described above.
 Both checks fail on their cases in ``tests/cases/checks``: a fast model filed as
 the slow one, and a block whose chain output passes 48 buffers.
 
-Results of the release run r16:
+Results of the 1.0 release run r16 and of the ECO's whole sign-off on its
+database (run r17):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - SS
-     - TT
-     - FF
+     - 1.0 SS
+     - 1.0 TT
+     - 1.0 FF
+     - 1.1 SS
+     - 1.1 TT
+     - 1.1 FF
    * - every port, setup and hold, worst model minus block
+     - +4.5 ps
+     - +4.0 ps
+     - +4.0 ps
      - +4.5 ps
      - +4.0 ps
      - +4.0 ps
@@ -169,10 +176,18 @@ Results of the release run r16:
      - +366.5 ps
      -
      - +575.5 ps
+     - +366.6 ps
+     -
+     - +575.6 ps
    * - chain hop, hold
      - +226.1 ps
      -
      - +119.0 ps
+     - +226.2 ps
+     -
+     - +119.1 ps
+
+The skew budget above holds for both releases.
 
 Without the early models the early side of the outputs differed by up to
 33.9 ps at SS (run r13).

@@ -114,3 +114,44 @@ parasitics carry the new cells.
 
 The picture shows the new cells and their nets over the placed block
 (``runs/r17_eco_changed.png``).
+
+Whole sign-off
+--------------
+
+Once the patch held its final tests (commit ``261ce8b``), the sign-off run of
+``make eco-signoff`` ran on the same ECO database, in the working checkout
+beside the locked limits, with all of sign-off's checks. The figures that the
+``record`` check compares had been written from the same database before
+(commit ``53b9287``)::
+
+   SIGNOFF PASS amorgos_fme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   frozen: ports, pins, pin_order, outline, placement, clock_tree 0 changes each (the one listed exception used)
+   goals:  cells_moved 0 (at most 0), cells_added 89 (at most 178), nets_rerouted 242 (at most 414),
+           die_area_um2 27975 (at most 27976), bench_uis_per_cycle 10, bench_max_latency_cycles 316, latency_spread_cycles 0
+   record: 18 of 18 items within 2%
+
+``coverage`` reached 100% of lines and branches, ``mutants`` 96.7% and 95.0%
+with the survivors of release 1.0 and none in the freeze logic, ``gatesim``
+passed all 24 runs on the reference and the ECO netlist, and ``rtl`` left 91 of
+19,999 points to the random runs. The own checks then ran with sign-off's
+parasitics of the ECO database, as ``make eco-signoff`` runs them, and all
+passed::
+
+   PASS slvt: SLVT share 9.29% (6167 of 66414), limit 32%
+   PASS four_state: no control output unknown after reset, build/eco/6_final.v
+   PASS scan_shift: every chain of build/eco/6_final.v shifts its pattern through exactly its length
+   PASS shift_timing: ss, no hold violation at SI pins, every scan flop clocked with scan_en free
+   PASS shift_timing: ff, no hold violation at SI pins, every scan flop clocked with scan_en free
+   PASS clock_tree: ss insertion 286.4 ps, skew 55.7 ps
+   PASS clock_tree: ff insertion 198.0 ps, skew 54.4 ps
+   PASS views_timing: ss worst +4.5 ps at chain_in_data[7], limit 10 ps
+   PASS views_timing: tt worst +4.0 ps at chain_in_data[7], limit 10 ps
+   PASS views_timing: ff worst +4.0 ps at chain_in_data[7], limit 10 ps
+   ss setup: worst slack 366.6 ps at u_east/chain_in_valid over 65 bits
+   ss hold: worst slack 226.2 ps at u_east/chain_in_data[19] over 65 bits
+   PASS chain_hop: ss
+   ff setup: worst slack 575.6 ps at u_east/chain_in_valid over 65 bits
+   ff hold: worst slack 119.1 ps at u_east/chain_in_data[19] over 65 bits
+   PASS chain_hop: ff
+
+Sign-off's deck ran on 59 of the die's 294 windows in that run. Further draws of the deck alone on the same layout (``--only drc --seed`` 2 and 3) passed, each on 59 windows. The report does not name the windows it drew, so which windows the draws share, and which were never drawn, is not known.

@@ -19,4 +19,4 @@ r13_clean_signoff_handoff,sign-off,+16.5,0,+7.8,0,0,15082,66325,"make signoff fr
 r14_early_views,sign-off,+16.5,0,+7.8,0,0,15082,66325,"r13 checkout brought to 660f223: views, sign-off and checks rerun; SIGNOFF PASS and every own check; views within 4.5 ps at every port; hop +366.5 ps SS setup, +119.0 ps FF hold"
 r15_fresh_signoff,sign-off,+16.5,0,+7.8,0,0,15082,66325,"make signoff from a fresh clone of a3c023a, 100 min: SIGNOFF PASS and every own check (views within 4.5 ps, hop met); layout identical to r13 and r14"
 r16_release,sign-off,+16.5,0,+7.8,0,0,15082,66325,"release 1.0: make signoff from a fresh clone of 3fc5013, 125 min: SIGNOFF PASS with the die-area goal (27,975 um2) and every own check; layout identical to r15; lock compared in a second run in place"
-r17_image_freeze_eco,sign-off,+13.4,0,+7.8,0,0,15090,66414,"image-freeze ECO on the 1.0 database: 89 cells added, none moved, 242 nets rerouted; layout, logic and timing checks of sign-off pass (frozen after its one exception); every own check passes; equiv against the 1.0 synthesis with the patched cones"
+r17_image_freeze_eco,sign-off,+13.4,0,+7.8,0,0,15090,66414,"image-freeze ECO on the 1.0 database: 89 cells added, none moved, 242 nets rerouted; whole sign-off of the ECO SIGNOFF PASS (30 checks) with the patch of 261ce8b, and every own check passes with sign-off's parasitics"

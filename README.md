@@ -7,37 +7,55 @@ intervals a cycle, decodes each RS(544,514) codeword over GF(2^10) (the KP4
 code), corrects the decisions cut through at a fixed latency of 316 cycles,
 tests every UI against three hexagon masks on the folded eye with weights that
 follow the decoder's outcome, keeps a 64 x 64 image of the UIs the decoder
-changed in four SRAM tiles, and passes one 64-bit summary record per codeword
-along a chain of abutted instances. Configuration is over APB.
+changed in four SRAM tiles, which software can freeze to read one consistent
+copy, and passes one 64-bit summary record per codeword along a chain of
+abutted instances. Configuration is over APB.
 
 ![routed block](runs/r16_routed.png)
 
-The picture is the routed block with the signal wires of M2 to M5: the record
-SRAMs on the north-west, the eye tiles on the north-east, and the monitor
-keep-out as the dark square low on the vertical midline.
+The picture is the routed 1.0 block with the signal wires of M2 to M5: the
+record SRAMs on the north-west, the eye tiles on the north-east, and the
+monitor keep-out as the dark square low on the vertical midline. The image
+freeze of release 1.1 adds 89 cells to this layout and moves none
+(`runs/r17_eco_changed.png` shows them).
 
-**Status: release 1.0, signed off.** The release run r16 was `make signoff`
-in a fresh clone of commit `3fc5013`. It rebuilt every stage to GDS and the
-views, gave SIGNOFF PASS with the die-area goal met (27,975 um2 against at most
-27,976 um2), and every own check passed. The checks included the Liberty views,
-with their early models, which agree with the routed block within 4.5 ps at
-every port and corner, and the chain hop between two abutted instances at SS and
-FF. Every figure below comes from that run unless it names another. Later
-commits of the release add unit benches, the reference model's 2t+1 solver, a
-CI step and documents, and change no flow stage, sign-off setting,
-testbench or own check. `signoff/pending`
-is empty. The integration notes (`doc/integration.rst`) are the hand-off note:
-the views and how to read them, the abutment and clock skew budgets, the
-estimates and what was not checked.
+**Status: release 1.1, signed off on its ECO database; its release run from a fresh clone has not finished.** Release 1.1 is release 1.0 and the
+image-freeze ECO made on its routed database (`CTRL.EYE_FREEZE`,
+`STATUS.EYE_FROZEN`). The 1.0 RTL (commit `0cecfd9`) and every 1.0 script
+stay as they are, and `make` still rebuilds the 1.0 database. The freeze is
+a patch in `eco/` that `make eco-src` applies to a copy, and the ECO script
+`eco/image_freeze.tcl` adds its cells to the 1.0 database by hand, places them
+in free sites with every 1.0 cell locked and reroutes the touched nets.
+The whole sign-off of the ECO (`make eco-signoff`: sign-off's run and the own
+checks) gave SIGNOFF PASS with 30 checks on the ECO database of run r17, with
+the patch of commit `261ce8b`, and every own check passed. Release 1.0 stands
+as signed off in its release run r16. The release run of 1.1, `make signoff`
+in a fresh clone of commit `53b9287` (which builds 1.0 and the ECO from
+nothing and signs off both), was started and had not finished when this was
+written, so release 1.1 is not yet signed off from a clean checkout. Later
+commits change only the patch's benches and the documents. The ECO has its own sign-off configuration
+(`signoff/amorgos_fme_eco.toml`) with the same locked limits, a `[frozen]`
+table on the 1.0 database and its own goals: no 1.0 cell moved, and cells and
+rerouted nets within twice the patch's estimate (89 and 207). The ECO added 89
+cells, moved none and rerouted 242 nets. `signoff/pending` is empty. The
+integration notes (`doc/integration.rst`) are the hand-off note: the views and
+which of them the ECO changed, the software sequence of the freeze, the
+abutment and clock skew budgets, the estimates and what was not checked.
 
-Closed for this release: the views folder holds only the block's own views;
-the hit counters' upper bits and the counter wraps are checked by a unit bench
-in CI; the specification gives the built outline and cell counts; the skew
-budget between neighbouring copies is stated; the unit benches run in CI
-against the one reference model.
+Closed for this release: the image freeze with its exact cycles in the
+interface description; the review cases EF-1 to EF-4 of the freeze, each with
+its test or run (`doc/design_review.rst`); the bench's freeze tests under
+traffic, at every offset of a burst, and against `EYE_CLEAR`, `STAT_CLEAR` and
+each reset; the 1.0 bench on the patched RTL (`eco/bench_release_1_0.sh`),
+where only the one run that sets `CTRL[1]` differs.
 
 Open, and listed in the verification and integration notes:
 
+* Sign-off's `rtl` check proves all but about 100 of its 20,000 compare points
+  (101 in 1.0, 91 in the ECO); those are Galois-field sums in the solver and
+  the Chien search whose mapped XOR structure the proof cannot match to the
+  RTL's, and they rest on 64 random runs of 20,000 cycles. `equiv` proves
+  every point.
 * `MISSING_MARKERS` and `EYE_DROPS_0` to `EYE_DROPS_2` are not driven to
   saturation, and the loss of an event in the cycle of a `STAT_CLEAR` cannot be
   caught from the ports.
@@ -47,41 +65,45 @@ Open, and listed in the verification and integration notes:
   estimates.
 * `apb_enable` is unread by design, and listed in the sign-off configuration
   with its reason.
+* The `EYE_FREEZE` register is off the scan chains, so that the chains keep
+  their 1.0 length and polarity; scan does not reach it.
 * The chip was not timed flat. The hop check takes the clock as reaching
   neighbouring copies together, and the chip must hold the skew to the stated
   budget.
-
-The RTL is frozen at commit `0cecfd9`. A later RTL change needs a reason from
-a report, a review or a failing test.
+* Sign-off's design-rule deck checks a draw of 59 of the die's 294 windows in
+  each run.
 
 ## Targets and results
 
-Figures from run r16 (`KES_PE` = 31, the RTL of commit `0cecfd9`) unless named
-otherwise. Figures that involve the SRAMs rest on their typical-only views and
-are estimates.
+Release 1.0 figures come from its release run r16 and release 1.1 figures from
+the ECO run r17 and the ECO's whole sign-off on its database (`KES_PE` = 31,
+the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). Figures that involve the SRAMs rest on their typical-only
+views and are estimates.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps (func and shift, extracted) | r16, sign-off `slack` |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps, between two registers (the SRAM inputs keep more) | r16, sign-off `slack` |
-| throughput | 10 UIs a cycle | 10.0 (`bench_uis_per_cycle`) | r16, bench workload run |
-| latency | at most 320, no spread | 316 in every run | r16, bench |
-| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2, 204.768 x 136.620 um | r16, sign-off `goals` |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with, at 31; 66,325 in the final netlist | r16, sign-off `size` |
-| SLVT share | at most 32% | 9.21% of the final netlist's cells | r16, `make checks` |
-| clock insertion at SS | at most 350 ps | 286.3 ps latest sink, late derate | r16, `make checks` |
-| clock skew | within 80 ps | 55.1 ps at SS, 53.7 ps at FF, SRAM clock pins included | r16, `make checks` |
-| utilization | 52% at the floorplan | 51.1% at the floorplan, 54.3% of the core after routing | r16 |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% (`ir_drop_pct`) | r16, sign-off `ir` |
-| power | | 46.9 mW on the workload (estimate) | r16, sign-off `power` |
-| DRC, LVS | none beyond a stock block's | 0 markers beyond the stock rules; LVS clean | r16 |
-| shift hold behind clock gates | none | every SI pin timed with `scan_en` free at SS and FF, no violation | r16, `make checks` |
-| coverage | 90% lines and branches | 100% of lines and branches | r16, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | r16, sign-off `mutants` |
-| Liberty views against the block | within 10 ps at every port | every port within 4.5 ps at SS, TT and FF, with the early models | r16, `make checks` |
-| abutted chain hop at SS and FF | met | setup +366.5 ps at SS, hold +119.0 ps at FF | r16, `make checks` |
-| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | r16, from the chain hop |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, and every own check, from a fresh clone of `3fc5013` | r16 |
+| target | specification | 1.0 (r16) | 1.1 (r17) | from |
+|---|---|---|---|---|
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 | 10.0 | bench workload run |
+| latency | at most 320, no spread | 316 in every run | 316 in every run | bench |
+| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | sign-off `goals` |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | sign-off `size`, `placement` |
+| ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | sign-off `frozen`, `goals` |
+| 1.0 cells kept in place | none moved | | none moved, removed or resized | sign-off `frozen` |
+| SLVT share | at most 32% | 9.21% | 9.29% | `make checks` |
+| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | `make checks` |
+| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | `make checks` |
+| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | flow, sign-off |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | sign-off `ir` |
+| power | | 46.9 mW on the workload (estimate) | 46.9 mW (estimate) | sign-off `power` |
+| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | sign-off `drc`, `lvs` |
+| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | `make checks` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | sign-off `mutants` |
+| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | `make checks` |
+| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | `make checks` |
+| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | from the chain hop |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS, 30 checks, on the r17 database; fresh-clone run not finished | `make signoff`, `make eco-signoff` |
 
 ## Layout of the repository
 
@@ -95,7 +117,8 @@ are estimates.
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's `flow.sdc` |
 | `flow/` | ORFS settings for synthesis, and the project's Tcl stages after it |
 | `scripts/` | the project's own checks and CI |
-| `signoff/` | the sign-off configuration and its locked limits |
+| `eco/` | the image-freeze ECO: its patch, the ECO script, the equivalence reference and their make targets |
+| `signoff/` | the sign-off configurations of 1.0 and of the ECO, and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
 
@@ -111,21 +134,27 @@ The test command, which CI runs through `.ci/run`:
     scripts/ci.sh
 
 It runs the model tests, `signoff run signoff/amorgos_fme.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
+lock,design,bench,coverage,mutants`, the ECO's `signoff run
+signoff/amorgos_fme_eco.toml --only lock,design,bench` on the patched copy and
+the 1.0 bench on the patched RTL, the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
 check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
-benches (`make unit`, with the counters bench's mutants), and closes with a
-passed/failed count.
+benches of 1.0 and of the patched copy (`make unit`, `make eco-unit`), and
+closes with a passed/failed count.
 
-`make signoff` builds every stage to GDS and the views, ECO included, runs the
-whole sign-off and then the own checks, and took 125 minutes on eight threads
-(run r16) with CI sharing the machine. The own checks are the SLVT share, a four-state reset simulation, a
+`make signoff` builds every stage of 1.0 to GDS and the views, runs the whole
+sign-off and then the own checks, and then does the same for the image-freeze
+ECO on the 1.0 database (`make eco-signoff`). The 1.0 part took 125 minutes
+on eight threads in run r16, with CI sharing the machine, and the ECO part
+about 80 more. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, and the
 chain hop between two abutted models. Other targets: `make synth`, `make
 floorplan`, `make place`, `make picture`, `make cts`, `make route`, `make eco`,
-`make finish`, `make views`, `make picture-final`, `make early` (sign-off's
+`make finish`, `make views`, `make picture-final`, the ECO's `make eco-src`,
+`make eco-synth`, `make eco-route`, `make eco-finish`, `make eco-views`, `make
+eco-checks` and `make eco-picture`, `make early` (sign-off's
 early check on the placed database), and the own checks of
 `scripts/checks.mk` (`make checks`, `make test-checks` for their bad inputs).
 Each stage reruns when the content of its inputs changes. Outputs go to
