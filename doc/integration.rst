@@ -218,5 +218,6 @@ What was not checked
   functional constraints only. The shift mode has no model.
 * The drop of the chip's M8 and M9 grid adds to the block's own 0.60%.
 * Sign-off's design-rule deck runs on a draw of 59 of the die's 294 windows.
-  Four draws passed on the release layout (the default and seeds 2 to 4), which
-  does not cover every window.
+  Four draws passed on the 1.0 layout and four on the ECO's (the default and
+  seeds 2 to 4 each time). The report does not name the windows, so how many of
+  the 294 the draws reached is not known, and they need not cover every one.

@@ -154,7 +154,7 @@ passed::
    ff hold: worst slack 119.1 ps at u_east/chain_in_data[19] over 65 bits
    PASS chain_hop: ff
 
-Sign-off's deck ran on 59 of the die's 294 windows in that run. Further draws
-of the deck alone on the same layout (``--only drc --seed`` 2 and 3) passed,
-each on 59 windows. The report does not name the windows it drew, so which
-windows the draws share, and which were never drawn, is not known.
+Sign-off's deck ran on 59 of the die's 294 windows in that run. Three further
+draws of the deck alone on the same layout (``--only drc --seed`` 2, 3 and 4)
+passed, each on 59 windows. The report does not name the windows it drew, so
+which windows the four draws share, and which were never drawn, is not known.
