@@ -5,9 +5,9 @@ Amorgos-FME integration notes
 chip. Release 1.1 is release 1.0 with the image freeze, made as an ECO on the
 1.0 routed database. `make finish` and `make views` write the 1.0 layout and
 views to ``build/flow``, and `make eco-finish` and `make eco-views` write the
-release 1.1 layout and views to ``build/eco``. This note gives the figures of
-the ECO run r17, and those of the 1.0 release run r16 where the ECO left them
-as they were.
+release 1.1 layout and views to ``build/eco``. Its figures come from the
+release run r18, which rebuilt both from a fresh clone, byte for byte as the
+1.0 release run r16 and the ECO run r17.
 
 Release 1.1
 -----------

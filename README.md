@@ -19,21 +19,20 @@ monitor keep-out as the dark square low on the vertical midline. The image
 freeze of release 1.1 adds 89 cells to this layout and moves none
 (`runs/r17_eco_changed.png` shows them).
 
-**Status: release 1.1, signed off on its ECO database; its release run from a fresh clone has not finished.** Release 1.1 is release 1.0 and the
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0 and the
 image-freeze ECO made on its routed database (`CTRL.EYE_FREEZE`,
 `STATUS.EYE_FROZEN`). The 1.0 RTL (commit `0cecfd9`) and every 1.0 script
 stay as they are, and `make` still rebuilds the 1.0 database. The freeze is
 a patch in `eco/` that `make eco-src` applies to a copy, and the ECO script
 `eco/image_freeze.tcl` adds its cells to the 1.0 database by hand, places them
 in free sites with every 1.0 cell locked and reroutes the touched nets.
-The whole sign-off of the ECO (`make eco-signoff`: sign-off's run and the own
-checks) gave SIGNOFF PASS with 30 checks on the ECO database of run r17, with
-the patch of commit `261ce8b`, and every own check passed. Release 1.0 stands
-as signed off in its release run r16. The release run of 1.1, `make signoff`
-in a fresh clone of commit `53b9287` (which builds 1.0 and the ECO from
-nothing and signs off both), was started and had not finished when this was
-written, so release 1.1 is not yet signed off from a clean checkout. Later
-commits change only the patch's benches and the documents. The ECO has its own sign-off configuration
+The release run r18 was `make signoff` in a fresh clone of commit `53b9287`
+beside the locked limits. It rebuilt release 1.0 from nothing, byte for byte as
+in run r16, and the ECO on it, byte for byte as in run r17, and gave SIGNOFF
+PASS for both (29 checks for 1.0, 30 for the ECO), with every own check passed
+on both layouts, in 179 minutes on eight threads. Later commits change only
+the patch's benches and the documents, and those benches passed sign-off's
+function checks on the same ECO database (run r17). The ECO has its own sign-off configuration
 (`signoff/amorgos_fme_eco.toml`) with the same locked limits, a `[frozen]`
 table on the 1.0 database and its own goals: no 1.0 cell moved, and cells and
 rerouted nets within twice the patch's estimate (89 and 207). The ECO added 89
@@ -76,11 +75,11 @@ Open, and listed in the verification and integration notes:
 ## Targets and results
 
 Release 1.0 figures come from its release run r16 and release 1.1 figures from
-the ECO run r17 and the ECO's whole sign-off on its database (`KES_PE` = 31,
-the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). Figures that involve the SRAMs rest on their typical-only
+the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
+31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). Figures that involve the SRAMs rest on their typical-only
 views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r17) | from |
+| target | specification | 1.0 (r16) | 1.1 (r18) | from |
 |---|---|---|---|---|
 | core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | sign-off `slack`, func and shift, extracted |
 | hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | sign-off `slack` |
@@ -103,7 +102,7 @@ views and are estimates.
 | Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | `make checks` |
 | abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | `make checks` |
 | clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | from the chain hop |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS, 30 checks, on the r17 database; fresh-clone run not finished | `make signoff`, `make eco-signoff` |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | `make signoff` |
 
 ## Layout of the repository
 
@@ -145,9 +144,8 @@ closes with a passed/failed count.
 
 `make signoff` builds every stage of 1.0 to GDS and the views, runs the whole
 sign-off and then the own checks, and then does the same for the image-freeze
-ECO on the 1.0 database (`make eco-signoff`). The 1.0 part took 125 minutes
-on eight threads in run r16, with CI sharing the machine, and the ECO part
-about 80 more. The own checks are the SLVT share, a four-state reset simulation, a
+ECO on the 1.0 database (`make eco-signoff`). It took 179 minutes on eight
+threads in run r18, with CI sharing the machine for part of it. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, and the
 chain hop between two abutted models. Other targets: `make synth`, `make
