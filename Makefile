@@ -35,7 +35,16 @@ define content_stamp
 	@rm -f $(BUILD)/stamps/$(1).new
 endef
 
-STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC)
+# Settings that a respin changes; the defaults build release 1.0. A start
+# floorplan keeps an earlier layout's outline and pins, leaves are the
+# strongest buffer or sized for their load, and each SRAM takes the leaf
+# nearest the mean arrival or that of its launching registers.
+FLOORPLAN_START ?=
+CTS_LEAVES ?= strongest
+CTS_SRAM_LEAF ?= mean
+
+STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_START=$(FLOORPLAN_START) \
+	CTS_LEAVES=$(CTS_LEAVES) CTS_SRAM_LEAF=$(CTS_SRAM_LEAF)
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)
@@ -60,7 +69,7 @@ synth: $(BUILD)/1_synth.v
 
 # FLOORPLAN, POWER GRID AND SCAN REPLACEMENT
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/libs.tcl $(SDC_FILES),)
+	$(call content_stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/libs.tcl $(SDC_FILES) $(FLOORPLAN_START),)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
@@ -148,15 +157,18 @@ include flow/backend.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
 include eco/eco.mk
+include power/power.mk
 
 # SIGN-OFF
-# Release 1.0, then the image-freeze ECO on its database. Each is the whole
-# sign-off run followed by the project's own checks on its layout. Every part
-# runs even when one before it fails, and any failure fails the target.
+# Release 1.2 by default; each earlier release has a target of its own that
+# rebuilds and signs it off: 1.0, and 1.1, the image-freeze ECO on the 1.0
+# database. Each is the whole sign-off run followed by the project's own
+# checks on its layout. Every part runs even when one before it fails, and
+# any failure fails the target.
 SIGNOFF_OUT := build/signoff/amorgos_fme
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-all
 signoff-1.0: finish views
 	status=0; \
 	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
@@ -166,8 +178,13 @@ signoff-1.0: finish views
 	  SCAN_CHAINS=$(BUILD)/logs/3_1_global_place.log || status=1; \
 	exit $$status
 
-signoff:
+signoff-1.1: eco-signoff
+
+signoff: power-signoff
+
+signoff-all:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff || status=1; \
 	exit $$status

@@ -105,6 +105,99 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
+# LEAF SIZES
+# With CTS_LEAVES=load, each leaf buffer, which drives clock pins only, takes
+# the smallest size whose edge at its pins stays within the slew bound and
+# whose delay grows by no more than the bound below over the strongest
+# buffer's, so that skew grows by that much at most. The port, trunk and gate
+# buffers keep their size, since the delay sits there. The default keeps
+# every leaf at the builder's size.
+set leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_slew_bound 45.0 ;# ps at SS, at the leaf's clock pins
+set leaf_delay_bound 10.0 ;# ps at SS, over the strongest buffer
+
+proc leaf_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc leaf_edge {pins} {
+  set slew 0.0
+  set arrival 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+  }
+  return [list $slew $arrival]
+}
+
+proc is_leaf {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $master_name] || [string match ICG* $master_name])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A leaf whose net has just gained a pin is estimated again after each size,
+# since the resizer's own update of the net does not see the new pin.
+proc size_leaf {inst sizes slew_bound delay_bound {estimate 0}} {
+  set pins [leaf_pins $inst]
+  set strongest [[$inst getMaster] getName]
+  lassign [leaf_edge $pins] strongest_slew strongest_arrival
+  foreach size $sizes {
+    if {$size eq $strongest} {
+      return [list $size $strongest_slew 0.0]
+    }
+    replace_cell [$inst getName] $size
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    lassign [leaf_edge $pins] slew arrival
+    set growth [expr {$arrival - $strongest_arrival}]
+    if {$slew <= $slew_bound && $growth <= $delay_bound} {
+      return [list $size $slew $growth]
+    }
+  }
+  replace_cell [$inst getName] $strongest
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return [list $strongest $strongest_slew 0.0]
+}
+
+if {$::env(CTS_LEAVES) eq "load"} {
+  set sized {}
+  foreach inst [$block getInsts] {
+    if {[string match *_port_buffer [$inst getName]] || ![is_leaf $inst]} {
+      continue
+    }
+    lassign [size_leaf $inst $leaf_sizes $leaf_slew_bound $leaf_delay_bound] size slew growth
+    dict incr sized $size
+    puts [format "leaf %s: %s, slew %.1f ps, delay %+.1f ps" [$inst getName] $size $slew $growth]
+  }
+  dict for {size count} $sized {
+    puts "leaves sized $size: $count"
+  }
+} elseif {$::env(CTS_LEAVES) ne "strongest"} {
+  error "CTS_LEAVES is load or strongest, not $::env(CTS_LEAVES)"
+}
+
 # CLOCK GATES UP THE TREE
 # A gate's own branch adds its delay and two to four buffer levels, about
 # 100 ps for an eye tile and 180 ps for the solver. Each gate therefore moves
@@ -210,6 +303,78 @@ foreach {gate net x y} $moves {
 # The leaf is chosen as the gates' nets are, by arrival with the new wire and
 # 10 ps for the SRAM's 25 fF clock pin, against the mean of the ungated
 # registers.
+#
+# With CTS_SRAM_LEAF=launch, the target is instead the mean arrival of the
+# registers that launch the SRAM's inputs, so that its hold margin does not
+# depend on the tree's spread, and a leaf that clocks some of them earns
+# 10 ps for the common path. The six best leaves by that estimate are each
+# tried with the pin on them: the leaf is sized again for the pin and its
+# wire, and the SRAM's arrival is read with that buffer's real delay.
+set sram_slew_bound 50.0 ;# ps at SS, with the SRAM's 25 fF clock pin
+set common_path_credit 10.0 ;# ps
+
+proc launch_registers {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set registers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin ne "NULL" && [lsearch -exact $registers $clock_pin] < 0} {
+      lappend registers $clock_pin
+    }
+  }
+  return $registers
+}
+
+proc sram_leaf {pin candidates sram_target launching} {
+  upvar leaf_sizes leaf_sizes sram_slew_bound sram_slew_bound leaf_delay_bound leaf_delay_bound \
+    common_path_credit common_path_credit
+  set best [list NULL 0.0 0.0 inf]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    lassign $candidate estimate net driver distance
+    set leaf [$driver getInst]
+    set size_before [[$leaf getMaster] getName]
+    $pin connect $net
+    if {$::env(CTS_LEAVES) eq "load"} {
+      replace_cell [$leaf getName] BUFx16f_ASAP7_75t_L
+    }
+    estimate_parasitics -placement
+    if {$::env(CTS_LEAVES) eq "load"} {
+      size_leaf $leaf $leaf_sizes $sram_slew_bound $leaf_delay_bound 1
+    }
+    set arrival [late_arrival $pin]
+    set slew [get_property [get_pins [[$pin getInst] getName]/clk] slew_max]
+    set shared 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $launching $iterm] >= 0} {
+        set shared 1
+      }
+    }
+    # A leaf that cannot keep the SRAM's edge within the bound is taken only
+    # when every candidate fails it.
+    set cost [expr {abs($arrival - $sram_target) + 0.1 * $distance - $common_path_credit * $shared \
+      + ($slew > $sram_slew_bound ? 1000.0 : 0.0)}]
+    puts [format "  SRAM %s on %s: %s, arrival %.1f ps against %.1f ps, slew %.1f ps, %.0f um, %s" \
+      [[$pin getInst] getName] [$net getName] [[$leaf getMaster] getName] $arrival $sram_target $slew $distance \
+      [expr {$shared ? "shares the leaf" : "apart"}]]
+    $pin disconnect
+    replace_cell [$leaf getName] $size_before
+    if {$cost < [lindex $best 3]} {
+      set best [list $net $arrival $distance $cost]
+    }
+  }
+  estimate_parasitics -placement
+  return $best
+}
+
 estimate_parasitics -placement
 set taken {}
 foreach {pin root_name} $sram_clocks {
@@ -217,6 +382,15 @@ foreach {pin root_name} $sram_clocks {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best_cost inf
+  if {$::env(CTS_SRAM_LEAF) eq "launch"} {
+    set launching [launch_registers [$pin getInst]]
+    set sram_target [mean_arrival $launching]
+    set candidates {}
+    puts [format "SRAM %s: %d launching registers, mean arrival %.1f ps" [[$pin getInst] getName] \
+      [llength $launching] $sram_target]
+  } elseif {$::env(CTS_SRAM_LEAF) ne "mean"} {
+    error "CTS_SRAM_LEAF is launch or mean, not $::env(CTS_SRAM_LEAF)"
+  }
   foreach net [tree_nets [$block findNet $root_name]] {
     set leaf 1
     set driver NULL
@@ -238,17 +412,37 @@ foreach {pin root_name} $sram_clocks {
       continue
     }
     set leaf_arrival [late_arrival $driver]
+    if {$::env(CTS_SRAM_LEAF) eq "launch"} {
+      lappend candidates [list [expr {abs($leaf_arrival + $wire_delay * $distance + 10.0 - $sram_target) \
+        + 0.1 * $distance}] $net $driver $distance]
+      continue
+    }
     set cost [expr {abs($leaf_arrival + $wire_delay * $distance + 10.0 - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $leaf_arrival $distance]
     }
   }
+  if {$::env(CTS_SRAM_LEAF) eq "launch"} {
+    set best [sram_leaf $pin $candidates $sram_target $launching]
+    set best_cost [lindex $best 3]
+  }
   if {$best_cost == inf} {
     error "no leaf of $root_name passes near [[$pin getInst] getName]"
   }
   lassign $best net leaf_arrival distance
   $pin connect $net
+  if {$::env(CTS_SRAM_LEAF) eq "launch"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {$::env(CTS_LEAVES) eq "load"} {
+      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+      estimate_parasitics -placement
+      lassign [size_leaf $driver $leaf_sizes $sram_slew_bound $leaf_delay_bound 1] size slew growth
+      puts [format "SRAM leaf %s: %s, slew %.1f ps, delay %+.1f ps" [$driver getName] $size $slew $growth]
+    }
+    estimate_parasitics -placement
+    set leaf_arrival [late_arrival $pin]
+  }
   lappend taken [$net getName]
   puts [format "SRAM %s clock on %s at %.1f ps, %.0f um away" [[$pin getInst] getName] [$net getName] \
     $leaf_arrival $distance]

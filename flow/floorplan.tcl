@@ -18,6 +18,19 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+# A respin keeps an earlier layout's outline and signal pins. FLOORPLAN_START
+# then names the file that power/start_floorplan.tcl wrote from that layout.
+set floorplan_start ""
+if {[info exists ::env(FLOORPLAN_START)]} {
+  set floorplan_start $::env(FLOORPLAN_START)
+}
+if {$floorplan_start ne ""} {
+  source $floorplan_start
+  if {$start_dbu != $dbu} {
+    error "the start floorplan has $start_dbu units a micron, this database $dbu"
+  }
+}
+
 # OUTLINE
 # The core is sized for the target utilization by cells and SRAMs at synthesis.
 # Two rows of margin at the south and north edges keep the edge rails and their
@@ -37,11 +50,20 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set margin 0.54
-set rows [expr {8 * round((sqrt($core_area / $aspect_ratio) / 0.27 - 6) / 8.0) + 6}]
-set core_height [expr {$rows * 0.27}]
-set core_top [expr {$margin + $core_height}]
-set die_height [expr {$core_top + $margin}]
-set die_width [expr {round($die_height * $aspect_ratio / 0.432) * 0.432}]
+if {$floorplan_start eq ""} {
+  set rows [expr {8 * round((sqrt($core_area / $aspect_ratio) / 0.27 - 6) / 8.0) + 6}]
+  set core_height [expr {$rows * 0.27}]
+  set core_top [expr {$margin + $core_height}]
+  set die_height [expr {$core_top + $margin}]
+  set die_width [expr {round($die_height * $aspect_ratio / 0.432) * 0.432}]
+} else {
+  lassign $start_die die_width die_height
+  set die_width [expr {$die_width / double($dbu)}]
+  set die_height [expr {$die_height / double($dbu)}]
+  set core_top [expr {$die_height - $margin}]
+  set core_height [expr {$core_top - $margin}]
+  puts "outline from $floorplan_start"
+}
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $core_height)}]]
@@ -189,61 +211,78 @@ proc place_row {pins edge start pitch die_width die_height} {
   }
 }
 
-# South: the record input in two groups either side of the keep-out's shadow,
-# UIs 0 to 4 with the marker to the west and UIs 5 to 9 to the east.
-set south_pitch 0.48
-set west_group [list rec_cw_start]
-set east_group {}
-for {set ui 0} {$ui < 10} {incr ui} {
-  set bits {}
-  foreach bit [list [expr {2 * $ui}] [expr {2 * $ui + 1}]] {
-    lappend bits "rec_decision\[$bit\]"
+# A respin takes each pin's layer, box and status from the start floorplan.
+if {$floorplan_start ne ""} {
+  if {[llength $start_pins] != [llength [$block getBTerms]]} {
+    error "the start floorplan has [llength $start_pins] pins, the netlist [llength [$block getBTerms]]"
   }
-  for {set bit [expr {6 * $ui}]} {$bit < 6 * $ui + 6} {incr bit} {
-    lappend bits "rec_phase\[$bit\]"
+  foreach entry $start_pins {
+    lassign $entry name layer x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of the start floorplan is not in the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
   }
-  for {set bit [expr {6 * $ui}]} {$bit < 6 * $ui + 6} {incr bit} {
-    lappend bits "rec_voltage\[$bit\]"
+} else {
+  # South: the record input in two groups either side of the keep-out's shadow,
+  # UIs 0 to 4 with the marker to the west and UIs 5 to 9 to the east.
+  set south_pitch 0.48
+  set west_group [list rec_cw_start]
+  set east_group {}
+  for {set ui 0} {$ui < 10} {incr ui} {
+    set bits {}
+    foreach bit [list [expr {2 * $ui}] [expr {2 * $ui + 1}]] {
+      lappend bits "rec_decision\[$bit\]"
+    }
+    for {set bit [expr {6 * $ui}]} {$bit < 6 * $ui + 6} {incr bit} {
+      lappend bits "rec_phase\[$bit\]"
+    }
+    for {set bit [expr {6 * $ui}]} {$bit < 6 * $ui + 6} {incr bit} {
+      lappend bits "rec_voltage\[$bit\]"
+    }
+    if {$ui < 5} {
+      lappend west_group {*}$bits
+    } else {
+      lappend east_group {*}$bits
+    }
   }
-  if {$ui < 5} {
-    lappend west_group {*}$bits
-  } else {
-    lappend east_group {*}$bits
-  }
-}
-set shadow_clearance 2.0
-set west_start [expr {$die_width / 2 + $dx1 - $shadow_clearance - $south_pitch * ([llength $west_group] - 1)}]
-place_row $west_group south $west_start $south_pitch $die_width $die_height
-place_row $east_group south [expr {$die_width / 2 + $dx2 + $shadow_clearance}] $south_pitch $die_width $die_height
+  set shadow_clearance 2.0
+  set west_start [expr {$die_width / 2 + $dx1 - $shadow_clearance - $south_pitch * ([llength $west_group] - 1)}]
+  place_row $west_group south $west_start $south_pitch $die_width $die_height
+  place_row $east_group south [expr {$die_width / 2 + $dx2 + $shadow_clearance}] $south_pitch $die_width $die_height
 
-# North: outputs, scan, then the clocks and resets around the centre, then APB,
-# all between the record group and the eye group.
-set north_west [concat out_valid out_cw_start out_cw_end [bus_bits $block out_decision*] \
-  [bus_bits $block out_sym_corrected*] out_uncorrectable out_frame_error \
-  [bus_bits $block scan_in*] scan_en [bus_bits $block scan_out*] rst_n]
-set north_east [concat pclk presetn apb_sel apb_enable apb_write [bus_bits $block apb_addr*] \
-  [bus_bits $block apb_wdata*] [bus_bits $block apb_rdata*] apb_ready apb_slverr]
-set north_span_west [expr {$record_end + $macro_halo}]
-set north_span_east [expr {$eye_west_x - $macro_halo}]
-set north_count [expr {[llength $north_west] + 1 + [llength $north_east]}]
-set north_pitch [expr {min(0.48, floor(($north_span_east - $north_span_west) / $north_count / 0.048) * 0.048)}]
-set clock_x [expr {$die_width / 2}]
-set north_start [expr {$clock_x - $north_pitch * [llength $north_west]}]
-set north_end [expr {$clock_x + $north_pitch * [llength $north_east]}]
-if {$north_start < $north_span_west || $north_end > $north_span_east} {
-  error "north pins from $north_start to $north_end leave the span $north_span_west to $north_span_east"
-}
-place_row $north_west north $north_start $north_pitch $die_width $die_height
-place_row clk north $clock_x $north_pitch $die_width $die_height
-place_row $north_east north [expr {$clock_x + $north_pitch}] $north_pitch $die_width $die_height
+  # North: outputs, scan, then the clocks and resets around the centre, then APB,
+  # all between the record group and the eye group.
+  set north_west [concat out_valid out_cw_start out_cw_end [bus_bits $block out_decision*] \
+    [bus_bits $block out_sym_corrected*] out_uncorrectable out_frame_error \
+    [bus_bits $block scan_in*] scan_en [bus_bits $block scan_out*] rst_n]
+  set north_east [concat pclk presetn apb_sel apb_enable apb_write [bus_bits $block apb_addr*] \
+    [bus_bits $block apb_wdata*] [bus_bits $block apb_rdata*] apb_ready apb_slverr]
+  set north_span_west [expr {$record_end + $macro_halo}]
+  set north_span_east [expr {$eye_west_x - $macro_halo}]
+  set north_count [expr {[llength $north_west] + 1 + [llength $north_east]}]
+  set north_pitch [expr {min(0.48, floor(($north_span_east - $north_span_west) / $north_count / 0.048) * 0.048)}]
+  set clock_x [expr {$die_width / 2}]
+  set north_start [expr {$clock_x - $north_pitch * [llength $north_west]}]
+  set north_end [expr {$clock_x + $north_pitch * [llength $north_east]}]
+  if {$north_start < $north_span_west || $north_end > $north_span_east} {
+    error "north pins from $north_start to $north_end leave the span $north_span_west to $north_span_east"
+  }
+  place_row $north_west north $north_start $north_pitch $die_width $die_height
+  place_row clk north $clock_x $north_pitch $die_width $die_height
+  place_row $north_east north [expr {$clock_x + $north_pitch}] $north_pitch $die_width $die_height
 
-# West and east: the chain, bit for bit at the same heights, so that abutted
-# instances connect without routing.
-set chain_in [concat chain_in_valid [bus_bits $block chain_in_data*]]
-set chain_out [concat chain_out_valid [bus_bits $block chain_out_data*]]
-set chain_start [expr {$chain_band_y - $chain_half_span}]
-place_row $chain_in west $chain_start $chain_pitch $die_width $die_height
-place_row $chain_out east $chain_start $chain_pitch $die_width $die_height
+  # West and east: the chain, bit for bit at the same heights, so that abutted
+  # instances connect without routing.
+  set chain_in [concat chain_in_valid [bus_bits $block chain_in_data*]]
+  set chain_out [concat chain_out_valid [bus_bits $block chain_out_data*]]
+  set chain_start [expr {$chain_band_y - $chain_half_span}]
+  place_row $chain_in west $chain_start $chain_pitch $die_width $die_height
+  place_row $chain_out east $chain_start $chain_pitch $die_width $die_height
+}
 
 foreach bterm [$block getBTerms] {
   if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ni {FIXED PLACED FIRM}} {
