@@ -37,14 +37,19 @@ endef
 
 # Settings that a respin changes; the defaults build release 1.0. A start
 # floorplan keeps an earlier layout's outline and pins, leaves are the
-# strongest buffer or sized for their load, and each SRAM takes the leaf
-# nearest the mean arrival or that of its launching registers.
+# strongest buffer or sized for their load, each SRAM takes the leaf nearest
+# the mean arrival or that of its launching registers, and a tap that already
+# feeds a clock gate counts worse by CTS_GATE_REUSE ps and may be at most
+# CTS_GATE_BRANCH um away.
 FLOORPLAN_START ?=
 CTS_LEAVES ?= strongest
 CTS_SRAM_LEAF ?= mean
+CTS_GATE_REUSE ?= 10.0
+CTS_GATE_BRANCH ?= 80.0
 
 STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_START=$(FLOORPLAN_START) \
-	CTS_LEAVES=$(CTS_LEAVES) CTS_SRAM_LEAF=$(CTS_SRAM_LEAF)
+	CTS_LEAVES=$(CTS_LEAVES) CTS_SRAM_LEAF=$(CTS_SRAM_LEAF) CTS_GATE_REUSE=$(CTS_GATE_REUSE) \
+	CTS_GATE_BRANCH=$(CTS_GATE_BRANCH)
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)

@@ -269,3 +269,70 @@ EF.
      - Frozen UIs are missing from the image and ``EYE_DROPS_q`` only.
      - bench ``settings`` run: the freeze under sustained traffic, with the
        record, counter and statistics scoreboards running throughout
+
+Review of the power recovery
+----------------------------
+
+The plan for release 1.2, the 1.1 function at lower power in replay, was
+reviewed before its patch and settings were written. The cases are marked PR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - A leaf sized for about 25 fF of flip-flops and wire takes an SRAM's
+       25 fF clock pin and up to 30 um of wire afterwards. Its edge then
+       breaks the clock slew limit, and the record SRAMs, already the latest
+       sinks, push skew past 80 ps.
+     - high
+     - A leaf that takes an SRAM clock pin goes back to the strongest buffer,
+       takes the pin and its wire, and is sized again with the pin on it. The
+       SRAM's leaf is chosen among six candidates, each tried with its real
+       buffer and wire, and a candidate whose edge at the SRAM breaks the
+       bound is taken only if all do.
+     - the tree stage's log of each candidate; the own clock check
+       (insertion, skew at every clock pin) at SS and FF and sign-off's
+       ``clocks`` check (slew at every clock pin) on the 1.2 layout
+   * - PR-2
+     - Weaker trunk buffers use up the 64 ps of insertion headroom for little
+       power.
+     - high
+     - Only leaf buffers are sized. The port, trunk and gate buffers keep the
+       builder's strongest size, and a leaf's delay may grow by at most 10 ps
+       over that size's.
+     - the clock check at SS and FF, and the tree's power before and after in
+       the run record
+   * - PR-3
+     - A gate over the APB request synchronizer misses a request that rises
+       while it is closed, an enable taken from the ``pclk`` request is an
+       unlisted crossing into the gate's latch, and a gated reset synchronizer
+       never passes a reset that falls while it is closed.
+     - high
+     - The synchronizers, the handshake registers and the reset synchronizers
+       stay on the free-running clock. Every enable is built from registers of
+       the core domain, the synchronized request among them, and the
+       synchronized reset.
+     - SBY proof of each enable (``make power-proofs``); sign-off's
+       ``crossings`` check; the locked bench's reset runs on the 1.2 RTL
+   * - PR-4
+     - A new test-enable port on a gated unit stops the locked unit benches
+       that connect units by ``.*`` or by name from compiling.
+     - medium
+     - The gating patch ties the new ``scan_en`` input to 0 in each unit bench
+       that instantiates a gated unit and adds the gate's model to its file
+       list. Nothing else in those benches changes.
+     - ``make power-unit`` in CI
+   * - PR-5
+     - The workload run is mostly configuration and read-back, so gating idle
+       logic would meet a whole-run target without saving power in replay.
+     - medium
+     - Power is taken from 700 to 4,200 ns of the workload run, where every
+       stage carries traffic, and the target is set there.
+     - sign-off ``power`` on the 1.2 layout, and on the 1.0 layout with the
+       1.2 limits (47.7 mW) for the comparison

@@ -11,7 +11,7 @@ VIEWS_SCRATCH := $(BUILD)/views_scratch
 
 # CLOCK TREE
 $(BUILD)/stamps/cts: $(BUILD)/3_2_detail_place.odb FORCE
-	$(call content_stamp,cts,$(BUILD)/3_2_detail_place.odb flow/cts.tcl flow/backend_clock_report.tcl $(BACKEND_COMMON),$(CTS_LEAVES) $(CTS_SRAM_LEAF))
+	$(call content_stamp,cts,$(BUILD)/3_2_detail_place.odb flow/cts.tcl flow/backend_clock_report.tcl $(BACKEND_COMMON),$(CTS_LEAVES) $(CTS_SRAM_LEAF) $(CTS_GATE_REUSE) $(CTS_GATE_BRANCH))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/cts
 	$(call run_stage,4_1_cts,flow/cts.tcl)

@@ -205,12 +205,18 @@ if {$::env(CTS_LEAVES) eq "load"} {
 # of the ungated ones. A buffer of its own stands at the nearest pin of that
 # net and drives the wire to the gate, which keeps the net's load and the
 # gate's edge as they were. The net is chosen by its arrival, with 25 ps for
-# the buffer and 0.3 ps a micron for its wire, among the nets that pass within
-# 80 um. Distance breaks ties, and a net that already feeds a gate counts
-# 10 ps worse.
+# the buffer and 0.3 ps a micron for its wire, among the nets that pass near
+# enough. Distance breaks ties, and a net that already feeds a gate counts
+# worse.
 set wire_delay 0.3 ;# ps per um of the buffer's wire to the gate
 set gate_buffer_delay 25.0 ;# ps, BUFx16f at SS
-set longest_branch 80.0 ;# um
+# A net counts this much worse for each gate that it already feeds
+# (CTS_GATE_REUSE, in ps), and the buffer's wire may be at most CTS_GATE_BRANCH
+# um long. A gate buffer loads its tap by one input pin, so a design with many
+# gates takes a smaller figure than the 10 ps of release 1.0, and a longer
+# wire lets a gate reach an earlier tap than the trunk level beside it.
+set gate_reuse $::env(CTS_GATE_REUSE)
+set longest_branch $::env(CTS_GATE_BRANCH)
 set gates {}
 set ungated {}
 foreach iterm [tree_sinks [$block findNet clk]] {
@@ -266,7 +272,7 @@ foreach gate $gates {
       continue
     }
     set reuse [expr {[dict exists $fed [$net getName]] ? [dict get $fed [$net getName]] : 0}]
-    set cost [expr {abs($tap_arrival + $wire_delay * $distance - $wanted) + 0.1 * $distance + 10.0 * $reuse}]
+    set cost [expr {abs($tap_arrival + $wire_delay * $distance - $wanted) + 0.1 * $distance + $gate_reuse * $reuse}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $tap_arrival $distance $x $y]
@@ -311,6 +317,7 @@ foreach {gate net x y} $moves {
 # tried with the pin on them: the leaf is sized again for the pin and its
 # wire, and the SRAM's arrival is read with that buffer's real delay.
 set sram_slew_bound 50.0 ;# ps at SS, with the SRAM's 25 fF clock pin
+set sram_leaf_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set common_path_credit 10.0 ;# ps
 
 proc launch_registers {inst} {
@@ -335,7 +342,7 @@ proc launch_registers {inst} {
 }
 
 proc sram_leaf {pin candidates sram_target launching} {
-  upvar leaf_sizes leaf_sizes sram_slew_bound sram_slew_bound leaf_delay_bound leaf_delay_bound \
+  upvar sram_leaf_sizes leaf_sizes sram_slew_bound sram_slew_bound leaf_delay_bound leaf_delay_bound \
     common_path_credit common_path_credit
   set best [list NULL 0.0 0.0 inf]
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
@@ -437,7 +444,7 @@ foreach {pin root_name} $sram_clocks {
     if {$::env(CTS_LEAVES) eq "load"} {
       replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
       estimate_parasitics -placement
-      lassign [size_leaf $driver $leaf_sizes $sram_slew_bound $leaf_delay_bound 1] size slew growth
+      lassign [size_leaf $driver $sram_leaf_sizes $sram_slew_bound $leaf_delay_bound 1] size slew growth
       puts [format "SRAM leaf %s: %s, slew %.1f ps, delay %+.1f ps" [$driver getName] $size $slew $growth]
     }
     estimate_parasitics -placement

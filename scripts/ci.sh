@@ -31,7 +31,7 @@ signoff_step() {
 }
 
 # TOOLS
-for tool in signoff yosys openroad verilator iverilog python3; do
+for tool in signoff yosys openroad verilator iverilog python3 sby; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "FAIL tool $tool is missing"
         failed=$((failed + 1))
@@ -39,11 +39,14 @@ for tool in signoff yosys openroad verilator iverilog python3; do
 done
 
 # UNIT BENCHES
-# The image-freeze patch is applied to a copy first, so that the copy's unit
-# benches run after the 1.0 ones. They run beside the steps below, on at most
-# four threads, and are waited for at the end.
+# The image-freeze patch is applied to a copy first, and the clock-gating
+# patch to a copy of that, so that each copy's unit benches run after the 1.0
+# ones. They run beside the steps below, on at most four threads, and are
+# waited for at the end.
 step eco_src make eco-src
-( status=0; make unit || status=1; make eco-unit || status=1; exit $status ) >build/ci/unit_run.log 2>&1 &
+step power_src make power-src
+( status=0; make unit || status=1; make eco-unit || status=1; make power-unit || status=1; exit $status ) \
+    >build/ci/unit_run.log 2>&1 &
 unit_pid=$!
 
 wait_for_unit() {
@@ -65,6 +68,13 @@ signoff_step function run signoff/amorgos_fme.toml --only lock,design,bench,cove
 # The patched copy's bench, and the 1.0 bench on the patched RTL.
 signoff_step eco_function run signoff/amorgos_fme_eco.toml --only lock,design,bench --out build/ci/eco_function
 step eco_bench_1_0 eco/bench_release_1_0.sh
+
+# RELEASE 1.2
+# The locked bench on the gated RTL, and the proof of every new gate's enable
+# with its wrong-enable cases.
+signoff_step power_function run signoff/amorgos_fme_power.toml --only lock,design,bench --out build/ci/power_function
+step power_proofs make power-proofs
+step power_breakdown_fails tests/power_breakdown/run.sh
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow

@@ -5,8 +5,13 @@ module tb_counters;
   // CLOCKS
   // The pclk period is offset by up to 20 ps from the seed, so the phase
   // between the two clocks drifts from one trial to the next.
+  // Each clock waits out its last picosecond separately, so that a bench
+  // process resuming from a delay in the time step of an edge always runs
+  // before the toggle. Verilator otherwise lets an edge wait begun after the
+  // toggle take that edge from every always block on the clock.
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
+  longint      clk_rises = 0;
   int          seed;
   int unsigned random_state;
 
@@ -23,7 +28,11 @@ module tb_counters;
     end
     random_state = 32'(seed) * 32'd2654435761;
     #(draw(889) * 0.001);
-    forever #0.4445 clk = ~clk;
+    forever begin
+      #0.444;
+      #0.001 clk = ~clk;
+      clk_rises += clk;
+    end
   end
 
   initial begin
@@ -31,7 +40,10 @@ module tb_counters;
     #0.001;
     half_period = 2.5 + real'(int'(draw(41)) - 20) * 0.0005;
     #(draw(5000) * 0.001);
-    forever #(half_period) pclk = ~pclk;
+    forever begin
+      #(half_period - 0.001);
+      #0.001 pclk = ~pclk;
+    end
   end
 
   // DUT
@@ -767,13 +779,13 @@ module tb_counters;
     if (u_regs.codewords !== codewords_before + 32'd1) begin
       fail("a commit does not add one to CODEWORDS");
     end
+    $display("a commit reaches the hit counters %0d and CODEWORDS %0d edges after its beat",
+             hit_latency, codeword_latency);
     if (hit_latency < 1 || hit_latency > 30 || codeword_latency < 1 || codeword_latency > 30) begin
       fail($sformatf("commit latency %0d, CODEWORDS latency %0d", hit_latency, codeword_latency));
       $display("BENCH FAIL tb_counters: no commit reaches the counters");
       $finish;
     end
-    $display("a commit reaches the hit counters %0d and CODEWORDS %0d edges after its beat",
-             hit_latency, codeword_latency);
     for (int e = 0; e < 3; e++) begin
       model_hits[e] = hit_counts[48*e +: 48];
       cycle_hits[e] = model_hits[e];
@@ -868,6 +880,9 @@ module tb_counters;
 
     // SUMMARY
     wait_quiet();
+    if (cycle != clk_rises) begin
+      fail($sformatf("%0d clk rising edges generated, %0d seen", clk_rises, cycle));
+    end
     $display("pairs checked: %0d (eye 0: %0d, eye 1: %0d, eye 2: %0d)", pair_count, pair_count_eye[0],
              pair_count_eye[1], pair_count_eye[2]);
     $display("carry before the low read: %0d, during it: %0d, between the reads: %0d, during the high read: %0d, after: %0d",
