@@ -293,7 +293,7 @@ reviewed before its patch and settings were written. The cases are marked PR.
      - high
      - A leaf that takes an SRAM clock pin goes back to the strongest buffer,
        takes the pin and its wire, and is sized again with the pin on it. The
-       SRAM's leaf is chosen among six candidates, each tried with its real
+       SRAM's leaf is chosen among three candidates, each tried with its real
        buffer and wire, and a candidate whose edge at the SRAM breaks the
        bound is taken only if all do.
      - the tree stage's log of each candidate; the own clock check

@@ -431,6 +431,9 @@ flight, an active sweep, a pending APB read and the core reset. The solver's
 enable covers its load, its iterations and the core reset. The queues stay on the
 free-running clock.
 
+In release 1.2 nine more gates stop banks that hold their value in most
+cycles of replay (see Release 1.2, power recovery).
+
 Memories
 --------
 
@@ -664,6 +667,79 @@ grid, clock tree and placement.
 * Sign-off. The ECO has its own configuration (``signoff/amorgos_fme_eco.toml``)
   with the same locked limits, a ``[frozen]`` table whose start is the 1.0
   database, and its own goals.
+
+Release 1.2, power recovery
+---------------------------
+
+Release 1.2 is the 1.1 function, cycle for cycle at every port and register
+read, at lower power in replay: sign-off's power at most 44.0 mW from 700 to
+4,200 ns of the workload run at TT, where every stage carries traffic. It is a
+new implementation from synthesis inside the 1.1 outline and pins.
+
+* Sources. The 1.1 sources (the 1.0 sources with the freeze patch) take a
+  second patch, ``power/clock_gating.patch``, which ``make power-src`` applies
+  in ``build/power/src``. Besides the gates it ties the new test enable to 0 in
+  the unit benches that instantiate a gated unit.
+* Gates. Each is an ``fme_clock_gate`` with its test enable from ``scan_en``,
+  and each enable is built from core-domain registers and the synchronized
+  reset only:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 40 38
+
+     * - gate
+       - registers behind it
+       - enable
+     * - ``u_queue_gate`` in each tile
+       - arrival registers and ranks, queue entries, free flags, head, tail,
+         count, drop register and drop counter (252 a tile)
+       - core reset, a UI of this quarter on the way in, an arrival register
+         in use, a non-empty queue, a pending drop, ``STAT_CLEAR``
+     * - ``u_entry_gate`` in the eye
+       - the UI entries and the read port's output registers (133)
+       - core reset, an update, a word returned, the read done
+     * - ``u_queue_gate`` in the chain
+       - the four-record local queue (256)
+       - a record taken into the queue
+     * - ``u_syndrome_gate``
+       - the syndrome outputs (300)
+       - the hand-off at a codeword's end
+     * - ``u_commit_gate`` in the mask
+       - working settings, codeword weights, commit bank, record, operands and
+         weights, hit counters (493)
+       - core reset, the apply point, a codeword's first beat and last beat,
+         a commit, a record, ``COUNTER_CLEAR``, an increment
+     * - ``u_file_gate`` in the register file
+       - settings, ``EYE_FREEZE``, counters, captured high halves, image read
+         index, response (307)
+       - core reset, a transfer starting, an image word returned,
+         ``STAT_CLEAR``, any counted event
+
+  A tile's ranks now load only with a UI of their quarter, since a rank is
+  read only beside its valid bit. The synchronizers, the handshake registers
+  and the reset synchronizers stay on the free-running clock.
+* Chain register. ``chain_in_valid`` arrives late and selects all 64 data bits,
+  and in 1.0 and 1.1 the synchronous reset followed the selecting multiplexer
+  on that path. The reset now masks both inputs ahead of the multiplexer, so the
+  select passes one cell into the register.
+* Clock tree. Settings select 1.2's choices in the 1.0 scripts, and their
+  defaults rebuild 1.0 byte for byte. Leaf buffers are sized for their load:
+  each starts at the smallest size and takes the next until its edge at SS is
+  within 45 ps at its clock pins and its delay within 10 ps of the strongest
+  size's, with the wires estimated again after each round. Port, trunk and gate
+  buffers keep the strongest size. A leaf that takes an SRAM clock pin is sized
+  again with the pin and wire on it, and the SRAM's leaf is chosen among
+  candidates, each timed with its real buffer, by the mean arrival of the
+  registers that launch the SRAM's inputs. The gates are placed up the tree as
+  in 1.0, with a smaller cost for a tap that already feeds a gate and a longer
+  reach, and are placed a second time once the gate buffers load their taps.
+* Floorplan. The outline and the signal pins are read from the 1.1 routed
+  database (``power/start_floorplan.tcl``), so that the abstract is 1.1's; the
+  SRAMs, keep-out and grid follow from the outline by the 1.0 scripts.
+* Sign-off. ``signoff/amorgos_fme_power.toml`` takes the locked 1.2 limits and
+  a ``[frozen]`` table whose start is the 1.1 routed database, keeping ports,
+  pins, pin order and outline.
 
 Verification
 ------------

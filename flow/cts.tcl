@@ -181,15 +181,50 @@ proc size_leaf {inst sizes slew_bound delay_bound {estimate 0}} {
   return [list $strongest $strongest_slew 0.0]
 }
 
+# Every leaf starts at the smallest size, and the wires are estimated again
+# after each round, since the resizer's own update after a swap does not match
+# a fresh estimate. A leaf that misses a bound takes the next size, until no
+# leaf misses one or each that does is at the strongest size.
 if {$::env(CTS_LEAVES) eq "load"} {
-  set sized {}
+  set leaves {}
   foreach inst [$block getInsts] {
-    if {[string match *_port_buffer [$inst getName]] || ![is_leaf $inst]} {
-      continue
+    if {![string match *_port_buffer [$inst getName]] && [is_leaf $inst]} {
+      lappend leaves $inst
     }
-    lassign [size_leaf $inst $leaf_sizes $leaf_slew_bound $leaf_delay_bound] size slew growth
-    dict incr sized $size
-    puts [format "leaf %s: %s, slew %.1f ps, delay %+.1f ps" [$inst getName] $size $slew $growth]
+  }
+  estimate_parasitics -placement
+  foreach inst $leaves {
+    set pins($inst) [leaf_pins $inst]
+    set strongest($inst) [[$inst getMaster] getName]
+    set strongest_arrival($inst) [lindex [leaf_edge $pins($inst)] 1]
+    set size_index($inst) 0
+    replace_cell [$inst getName] [lindex $leaf_sizes 0]
+  }
+  for {set round 1} {$round <= [llength $leaf_sizes]} {incr round} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach inst $leaves {
+      lassign [leaf_edge $pins($inst)] slew arrival
+      set size [lindex $leaf_sizes $size_index($inst)]
+      if {($slew > $leaf_slew_bound || $arrival - $strongest_arrival($inst) > $leaf_delay_bound)
+          && $size ne $strongest($inst) && $size_index($inst) < [llength $leaf_sizes] - 1} {
+        incr size_index($inst)
+        replace_cell [$inst getName] [lindex $leaf_sizes $size_index($inst)]
+        incr raised
+      }
+    }
+    puts "leaf sizing round $round: $raised leaves take a larger size"
+    if {$raised == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set sized {}
+  foreach inst $leaves {
+    lassign [leaf_edge $pins($inst)] slew arrival
+    dict incr sized [[$inst getMaster] getName]
+    puts [format "leaf %s: %s, slew %.1f ps, delay %+.1f ps" [$inst getName] [[$inst getMaster] getName] \
+      $slew [expr {$arrival - $strongest_arrival($inst)}]]
   }
   dict for {size count} $sized {
     puts "leaves sized $size: $count"
@@ -303,6 +338,111 @@ foreach {gate net x y} $moves {
   $buffer setPlacementStatus PLACED
 }
 
+# SECOND PLACING OF THE GATES
+# With sized leaves (CTS_LEAVES=load) the branches and taps move once the gate
+# buffers load their taps, so each gate whose registers now arrive more than
+# 6 ps from the ungated mean takes the tap, and the pin of that tap, whose
+# arrival and wire make up the difference, by the same cost as above.
+proc gate_taps {block} {
+  set taps {}
+  foreach net [tree_nets [$block findNet clk]] {
+    if {[string match *_clock [$net getName]]} {
+      continue
+    }
+    set points {}
+    set tap_arrival ""
+    foreach iterm [$net getITerms] {
+      lappend points [center [$iterm getInst]]
+      if {[$iterm isOutputSignal]} {
+        set tap_arrival [late_arrival $iterm]
+      }
+    }
+    if {$tap_arrival ne ""} {
+      lappend taps [list $net $tap_arrival $points]
+    }
+  }
+  return $taps
+}
+
+if {$::env(CTS_LEAVES) eq "load"} {
+  estimate_parasitics -placement
+  set target [mean_arrival $ungated]
+  set taps [gate_taps $block]
+  set fed {}
+  foreach {gate net x y} $moves {
+    dict incr fed [$net getName]
+  }
+  foreach {gate net x y} $moves {
+    set buffer [$block findInst [$gate getName]_clock_buffer]
+    set error [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $target}]
+    if {abs($error) <= 6.0} {
+      puts [format "gate %s: registers %+.1f ps from the mean, kept" [$gate getName] $error]
+      continue
+    }
+    set current [[$buffer findITerm A] getNet]
+    set buffer_box [$buffer getBBox]
+    lassign [center $gate] gate_x gate_y
+    set current_distance [expr {(abs([$buffer_box xMin] - $gate_x) + abs([$buffer_box yMin] - $gate_y)) / double($dbu)}]
+    set wanted [expr {[late_arrival [$current getFirstOutput]] + $wire_delay * $current_distance - $error}]
+    set best_cost inf
+    foreach tap $taps {
+      lassign $tap tap_net tap_arrival points
+      set reuse [expr {[dict exists $fed [$tap_net getName]] ? [dict get $fed [$tap_net getName]] : 0}]
+      if {$tap_net eq $current} {
+        incr reuse -1
+      }
+      # Any pin of the tap may stand for the buffer, so that the wire's length
+      # makes up what lies between two levels of the trunk.
+      foreach point $points {
+        lassign $point tap_x tap_y
+        set distance [expr {(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / double($dbu)}]
+        if {$distance > $longest_branch} {
+          continue
+        }
+        set cost [expr {abs($tap_arrival + $wire_delay * $distance - $wanted) + 0.1 * $distance \
+          + $gate_reuse * $reuse}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $tap_net $tap_arrival $distance $tap_x $tap_y]
+        }
+      }
+    }
+    lassign $best tap_net tap_arrival distance tap_x tap_y
+    if {$tap_net ne $current} {
+      dict incr fed [$current getName] -1
+      dict incr fed [$tap_net getName]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap_net
+    }
+    $buffer setLocation $tap_x $tap_y
+    puts [format "gate %s: registers %+.1f ps from the mean, now on %s at %.1f ps, %.0f um away" [$gate getName] \
+      $error [$tap_net getName] $tap_arrival $distance]
+    # A gate still early by more than a buffer's delay, which no tap within
+    # reach can correct, takes a second buffer of the same size in series,
+    # halfway along its wire.
+    set left [expr {$tap_arrival + $wire_delay * $distance - $wanted}]
+    if {$left < -$gate_buffer_delay / 2.0} {
+      set second [odb::dbInst_create $block $buffer_master [$gate getName]_clock_buffer_2]
+      set middle [odb::dbNet_create $block [$gate getName]_clock_middle]
+      $middle setSigType CLOCK
+      set gate_net [[$buffer findITerm Y] getNet]
+      [$buffer findITerm Y] disconnect
+      [$buffer findITerm Y] connect $middle
+      [$second findITerm A] connect $middle
+      [$second findITerm Y] connect $gate_net
+      $second setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+      $second setPlacementStatus PLACED
+      puts [format "gate %s: %.1f ps early on the best tap, a second buffer in series" [$gate getName] $left]
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival $ungated]
+  foreach {gate net x y} $moves {
+    puts [format "gate %s: registers %+.1f ps from the mean after the second placing" [$gate getName] \
+      [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $target}]]
+  }
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes a leaf net below its own clock root, one that clocks only
 # registers and passes within 30 um of its clock pin, and no two share one.
@@ -313,11 +453,11 @@ foreach {gate net x y} $moves {
 # With CTS_SRAM_LEAF=launch, the target is instead the mean arrival of the
 # registers that launch the SRAM's inputs, so that its hold margin does not
 # depend on the tree's spread, and a leaf that clocks some of them earns
-# 10 ps for the common path. The six best leaves by that estimate are each
+# 10 ps for the common path. The three best leaves by that estimate are each
 # tried with the pin on them: the leaf is sized again for the pin and its
 # wire, and the SRAM's arrival is read with that buffer's real delay.
 set sram_slew_bound 50.0 ;# ps at SS, with the SRAM's 25 fF clock pin
-set sram_leaf_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_leaf_sizes {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set common_path_credit 10.0 ;# ps
 
 proc launch_registers {inst} {
@@ -345,7 +485,7 @@ proc sram_leaf {pin candidates sram_target launching} {
   upvar sram_leaf_sizes leaf_sizes sram_slew_bound sram_slew_bound leaf_delay_bound leaf_delay_bound \
     common_path_credit common_path_credit
   set best [list NULL 0.0 0.0 inf]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
     lassign $candidate estimate net driver distance
     set leaf [$driver getInst]
     set size_before [[$leaf getMaster] getName]

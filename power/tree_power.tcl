@@ -15,6 +15,45 @@ estimate_parasitics -placement
 namespace eval ::so {}
 source $::env(TREE_ACTIVITY)
 
+# GATED CLOCKS
+# The activity run's netlist may lack this one's gates, or name their trees
+# otherwise. With TREE_GATES (lines of gate instance and the share of clk edges
+# it passes, from power/gate_duty.sh), every pin of each gate's tree down to
+# its clock pins takes the clock's activity scaled by that share.
+if {[info exists ::env(TREE_GATES)] && $::env(TREE_GATES) ne ""} {
+  set block [ord::get_db_block]
+  lassign $::so::activity(clk) clock_rate clock_duty
+  set stream [open $::env(TREE_GATES)]
+  set gated_pins 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name share
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "gate $name is not in the database"
+    }
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        sta::set_power_pin_activity $pin [expr {$clock_rate * $share}] [expr {$clock_duty * $share}]
+        incr gated_pins
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set output [$inst findITerm Y]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  close $stream
+  puts "gated clock pins annotated: $gated_pins"
+}
+
 set out $::env(TREE_OUT)
 file mkdir $out
 write_verilog $out/netlist.v
