@@ -627,6 +627,32 @@ def main():
               "totals_w": dict(zip(COMPONENTS, totals))}
     checks = []
 
+    # HOLD BUFFERS BEFORE SRAM INPUTS
+    # A hold buffer counts as one of an SRAM input when its output reaches an
+    # SRAM pin through hold and repeater cells only.
+    outputs = collections.defaultdict(list)
+    for net, driver in netlist.drivers.items():
+        if driver >= 0:
+            outputs[driver].append(net)
+    before_sram = {}
+
+    def feeds_sram(instance, depth=0):
+        if instance in before_sram:
+            return before_sram[instance]
+        before_sram[instance] = False
+        found = False
+        for net in outputs[instance]:
+            for load, _ in netlist.loads[net]:
+                if load < 0:
+                    continue
+                if SRAM.match(netlist.cells[load]):
+                    found = True
+                elif depth < 40 and (HOLD.match(netlist.names[load]) or kinds[load] == "repeater") \
+                        and feeds_sram(load, depth + 1):
+                    found = True
+        before_sram[instance] = found
+        return found
+
     # CELL GROUPS
     groups = collections.OrderedDict((name, [0, 0.0]) for name in (
         "flip-flops", "clock gates", "clock tree buffers", "CTS dummy loads (clkload*)", "hold buffers",
@@ -655,6 +681,8 @@ def main():
             detail = cell
         elif HOLD.match(name):
             group = "hold buffers"
+            if feeds_sram(instance):
+                detail = "before SRAM inputs"
         elif REPAIR.match(name):
             group = "repair and placement buffers"
             detail = re.sub(r"\d+$", "*", name)
