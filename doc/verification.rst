@@ -254,6 +254,54 @@ one cycle, passes every top-level run and is caught by the unit benches alone.
 A queue drains in about 35 cycles, less than one APB round trip, and W is known
 from the ports only to within its transfer, so neither shows at the ports.
 
+Clock gating of release 1.2
+---------------------------
+
+Release 1.2 must keep the 1.1 function cycle for cycle, so its checks are the
+1.1 bench and unit benches, unchanged, on the gated RTL, and a proof for every
+new gate.
+
+* Enable proofs. ``make power-proofs`` (``power/proofs/``) proves each of the
+  six new gates' enables on the RTL of its unit: with the gate as a
+  pass-through, every register on the gated clock holds in each cycle after
+  one in which the enable was 0. Properties are bound to the unchanged RTL,
+  every input (``scan_en`` and the reset included) is free, and registers
+  without reset start anywhere. Each proof runs as k-induction (Yices, depth 6)
+  and as PDR (abc, with z3 traces), and both must pass. Only the eye's entry
+  gate needs an invariant, itself proved: ``read_data`` is 0 while
+  ``read_done`` is low. A script lists every register assigned on each gated
+  clock in the RTL and fails if one is not in a property (55 registers behind
+  6 gates). 27 copies of the RTL, each with one term taken out of an enable or
+  the enable replaced, must each fail their proof, and all do: PDR finds a
+  trace from reset in every case (at 2 to 38 cycles). The whole target runs in
+  about a minute on four jobs, and CI runs it. The 1.0 gates (the tiles'
+  read-modify-write gates and the solver's) are not proved this way, since
+  their data registers take values while stopped that no read uses; the 1.0
+  bench covers them as before.
+* Bench. The locked 1.1 bench passes on the 1.2 RTL (``signoff run
+  signoff/amorgos_fme_power.toml --only lock,design,bench``; 16 of 16 items,
+  latency 316, 10 UIs a cycle), and CI runs it.
+* Unit benches. ``make power-unit`` runs the 1.1 unit benches on the 1.2 copy,
+  with the new ``scan_en`` input tied to 0 where a bench instantiates a gated
+  unit; all pass, and CI runs it.
+* Simulator defect. On the gated RTL the counters bench failed under Verilator
+  at three of ten seeds, one commit ahead of its reference, while Icarus passed
+  the same seeds. Verilator 5.046 lets a process that begins an edge wait in the
+  time step of a clock toggle, after the toggle, take that edge from every
+  ``always`` block on the clock; the clock process had toggled first, and the
+  gated clocks, computed from ``clk``, kept the edge that the bench and the
+  ungated registers lost. The 1.0 bench had lost 389 ``clk`` edges in one seed
+  without failing. Each clock of the counters bench now waits out its last
+  picosecond apart, and the run fails when the edges generated and the edges
+  seen differ. With that, seeds 1 to 10 pass on 1.0, 1.1 and 1.2, and the bench
+  still fails a copy without ``increment_valid`` in the commit gate's enable. No
+  other unit bench lost an edge at its seeds on 1.0, 1.1 or 1.2 (counted in
+  every bench).
+* Replay activity. ``power/gate_duty.sh`` runs the bench's workload run on the
+  1.2 RTL and counts each gate's edges from 700 to 4,200 ns: the tile queue
+  gates pass 5.8 to 7.6% of the ``clk`` edges, the entry gate 2.8%, the commit
+  gate 1.1%, and the chain queue, syndrome and register-file gates 0.36%.
+
 Equivalence
 -----------
 
@@ -320,6 +368,14 @@ What the bench does not check
 * Sign-off's ``gatesim`` and ``coverage`` checks passed on the netlist and RTL of
   run r06 (run r09), with 99.3% of lines and 99.0% of branches covered. The
   counters run has not been simulated on a netlist.
+* A clock gate whose enable is held on costs only power, so no bench sees it;
+  the enable proofs of release 1.2 see a missing term, not a surplus one.
+* The APB unit bench of release 1.1 fails at seeds 7, 15, 17 and 21 of 4 to 30
+  on the 1.1 and 1.2 copies, with ``EYE_FREEZE`` reported as changing outside
+  the acknowledge's cycle at 2 ns, while the 1.0 bench passes those seeds and
+  no clock edge is lost. The check probably runs during the reset
+  synchronizer's random start state; this was not confirmed. The seeds that
+  ``make unit`` runs (1 to 3) pass.
 
 Unit benches
 ------------
