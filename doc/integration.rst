@@ -35,6 +35,25 @@ the freeze. The interface description (Amorgos-FME interface, Image freeze)
 gives the cycles. A core reset between two transfers clears the freeze without
 an error, and only the final ``STATUS`` read shows it.
 
+Release 1.2
+-----------
+
+Release 1.2 is built again from synthesis with the 1.1 function and lower
+power in replay (specification, Release 1.2, power recovery). For the chip:
+
+* The outline, the pin shapes, the pin order and the keep-out are 1.1's, read
+  from the 1.1 routed database, and sign-off's ``frozen`` check holds the 1.2
+  layout to them, so the floorplan and the abutment stand as they are.
+* The netlist, the parasitics, the Liberty views, the SDC and the GDS are new.
+* The scan chains are new. There are eight, as before: seven on ``clk`` of 903
+  or 904 flip-flops and one on ``pclk`` of 67 (the chain report of the 1.2
+  global placement). ASAP7's scan flip-flops have only ``QN``, so a bit is
+  inverted at every flip-flop it passes; the scan shift check gives each
+  chain's length, order and inversion from the netlist. The ``EYE_FREEZE``
+  register is now on a chain, so scan reaches every register.
+* Fourteen clock gates stop idle banks, each with its test enable on
+  ``scan_en``, so every register takes every edge in shift.
+
 Hand-off views
 --------------
 
