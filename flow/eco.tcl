@@ -24,7 +24,18 @@ set hold_margin 8.0 ;# ps
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "routed: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin} {
+
+# With ECO_ELECTRICAL=repair the ECO also repairs slew and capacitance at
+# every corner, with a margin, since the flow's repairs before routing judge
+# them on estimated wires; a pin over a limit then also starts the ECO. The
+# default leaves electrical repair to the stages before routing.
+set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL) eq "repair"}]
+set electrical_violations 0
+if {$electrical} {
+  set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "routed: $electrical_violations pins over a slew or capacitance limit"
+}
+if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && $electrical_violations == 0} {
   puts "nothing fails or lies within the hold margin, so the routed database passes on unchanged"
   write_db $build/5_3_eco.odb
   exit
@@ -55,6 +66,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+if {$electrical} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

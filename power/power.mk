@@ -49,7 +49,7 @@ $(POWER_START): $(POWER_BUILD)/stamps/start
 # THE 1.0 FLOW ON THE 1.2 SOURCES
 POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))')
 POWER_FLOW = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" \
-	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0
+	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 ECO_ELECTRICAL=repair
 
 power-synth: $(POWER_DESIGN)
 	$(POWER_FLOW) synth
@@ -95,8 +95,6 @@ power-breakdown:
 	  --report $(POWER_SIGNOFF_OUT)/report.json
 
 # LAYOUT PICTURE
-power-picture: $(POWER_BUILD)/reports/6_final.png
-
-$(POWER_BUILD)/reports/6_final.png: $(POWER_BUILD)/6_final.odb flow/picture.tcl
-	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(POWER_BUILD)/logs/picture_final.log flow/picture.tcl
+power-picture: power-flow
+	$(POWER_FLOW) picture-final
 include power/proofs/proofs.mk

@@ -19,7 +19,25 @@ monitor keep-out as the dark square low on the vertical midline. The image
 freeze of release 1.1 adds 89 cells to this layout and moves none
 (`runs/r17_eco_changed.png` shows them).
 
-**Status: release 1.1, signed off.** Release 1.1 is release 1.0 and the
+**Status: release 1.1 is the signed-off release; release 1.2, power
+recovery, is built and routed but not yet signed off.** Release 1.2 is the 1.1
+function at lower power in replay (at most 44.0 mW from 700 to 4,200 ns of the
+workload run). Its RTL is the 1.1 RTL with the clock-gating patch
+`power/clock_gating.patch` (nine more clock gates over banks that hold in
+replay, and the chain register's reset moved ahead of its multiplexer), its
+tree sizes leaves for their load, and its outline and pins are read from the
+1.1 database; `make power-flow` builds it with the 1.0 scripts and settings
+whose defaults rebuild 1.0 byte for byte. Its locked bench, unit benches and
+enable proofs pass and run in CI. On its first routed layout (run r19)
+sign-off's power in the replay window is 40.6 mW against 47.7 mW for 1.0 and
+the target of 44.0 mW, and every sign-off check read so far passes except
+`electrical`: one net's edge is 0.5 ps over the 320 ps slew limit at FF at
+three pins. The routed ECO now repairs slew and capacitance as well
+(`ECO_ELECTRICAL=repair`), and the layout it gives has still to be signed off,
+with the views and hop checks, and then the release run of 1.2 from a fresh
+clone. Run r19 records where each stands.
+
+Release 1.1: Release 1.1 is release 1.0 and the
 image-freeze ECO made on its routed database (`CTRL.EYE_FREEZE`,
 `STATUS.EYE_FROZEN`). The 1.0 RTL (commit `0cecfd9`) and every 1.0 script
 stay as they are, and `make` still rebuilds the 1.0 database. The freeze is
@@ -76,33 +94,40 @@ Open, and listed in the verification and integration notes:
 
 Release 1.0 figures come from its release run r16 and release 1.1 figures from
 the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
-31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). Figures that involve the SRAMs rest on their typical-only
+31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). The replay
+power of 1.0 and 1.1 was measured on those layouts with the 1.2 limits. Release
+1.2 figures come from its first routed layout in the working build (run r19,
+the scripts of commit `4365f08` with the routed ECO that repaired timing only),
+not from a release run. Figures that involve the SRAMs rest on their typical-only
 views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r18) | from |
-|---|---|---|---|---|
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | sign-off `slack`, func and shift, extracted |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | sign-off `slack` |
-| throughput | 10 UIs a cycle | 10.0 | 10.0 | bench workload run |
-| latency | at most 320, no spread | 316 in every run | 316 in every run | bench |
-| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | sign-off `goals` |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | sign-off `size`, `placement` |
-| ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | sign-off `frozen`, `goals` |
-| 1.0 cells kept in place | none moved | | none moved, removed or resized | sign-off `frozen` |
-| SLVT share | at most 32% | 9.21% | 9.29% | `make checks` |
-| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | `make checks` |
-| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | `make checks` |
-| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | flow, sign-off |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | sign-off `ir` |
-| power | | 46.9 mW on the workload (estimate) | 46.9 mW (estimate) | sign-off `power` |
-| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | sign-off `drc`, `lvs` |
-| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | `make checks` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | sign-off `mutants` |
-| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | `make checks` |
-| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | `make checks` |
-| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | from the chain hop |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | `make signoff` |
+| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r19, first route) | from |
+|---|---|---|---|---|---|
+| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | POWER11 (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
+| power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | | sign-off `power` with the 1.0 limits |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | met (`slack` passed) | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | met (`slack` passed) | sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | bench workload run |
+| latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | bench |
+| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | same outline and pins as 1.1 (`frozen` passed) | sign-off `goals`, `frozen` |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,943 final | synthesis, `make checks` |
+| ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | | sign-off `frozen`, `goals` |
+| 1.0 cells kept in place | none moved | | none moved, removed or resized | | sign-off `frozen` |
+| SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | `make checks` |
+| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | `make checks` |
+| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.5 ps FF | `make checks` |
+| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | met (`clocks` passed) | sign-off `clocks` |
+| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | | flow, sign-off |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | passed | sign-off `ir` |
+| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | LVS clean; DRC of this run not yet read | sign-off `drc`, `lvs` |
+| slew and capacitance | Liberty's and the SDC's limits | met | met | 3 pins of one net 0.5 ps over 320 ps at FF; repaired by the routed ECO, sign-off again to come | sign-off `electrical` |
+| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation at SS and FF | `make checks` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | passed | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | not yet read | sign-off `mutants` |
+| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | not yet run | `make checks` |
+| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | not yet run | `make checks` |
+| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | not yet run | from the chain hop |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | not yet | `make signoff` |
 
 ## Layout of the repository
 
@@ -117,7 +142,8 @@ views and are estimates.
 | `flow/` | ORFS settings for synthesis, and the project's Tcl stages after it |
 | `scripts/` | the project's own checks and CI |
 | `eco/` | the image-freeze ECO: its patch, the ECO script, the equivalence reference and their make targets |
-| `signoff/` | the sign-off configurations of 1.0 and of the ECO, and the locked limits |
+| `power/` | release 1.2: the clock-gating patch, the start floorplan, the enable proofs, the tree-stage power estimate and their make targets |
+| `signoff/` | the sign-off configurations of 1.0, of the ECO and of 1.2, and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
 
@@ -135,17 +161,25 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, `signoff run signoff/amorgos_fme.toml --only
 lock,design,bench,coverage,mutants`, the ECO's `signoff run
 signoff/amorgos_fme_eco.toml --only lock,design,bench` on the patched copy and
-the 1.0 bench on the patched RTL, the flow through global placement with its
+the 1.0 bench on the patched RTL, 1.2's `signoff run
+signoff/amorgos_fme_power.toml --only lock,design,bench` on the gated copy, the
+proofs of every new clock gate's enable with their wrong-enable cases (`make
+power-proofs`, which needs `sby`), the power breakdown script's bad inputs, the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
 check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
-benches of 1.0 and of the patched copy (`make unit`, `make eco-unit`), and
-closes with a passed/failed count.
+benches of 1.0, of the patched copy and of the gated copy (`make unit`, `make
+eco-unit`, `make power-unit`), and closes with a passed/failed count. From a
+fresh clone it passed 17 of 17 steps in 35 minutes with a route of 1.2 on eight
+threads beside it.
 
-`make signoff` builds every stage of 1.0 to GDS and the views, runs the whole
-sign-off and then the own checks, and then does the same for the image-freeze
-ECO on the 1.0 database (`make eco-signoff`). It took 179 minutes on eight
-threads in run r18, with CI sharing the machine for part of it. The own checks are the SLVT share, a four-state reset simulation, a
+`make signoff` now signs off release 1.2 (`make power-signoff`): it builds 1.0
+and the ECO to the 1.1 database, which gives 1.2 its outline, pins and frozen
+start, builds 1.2 from synthesis to GDS and views, runs the whole sign-off of
+`signoff/amorgos_fme_power.toml` and then the own checks on the 1.2 layout.
+`make signoff-1.0` and `make signoff-1.1` sign off the earlier releases, and
+`make signoff-all` runs all three. In release 1.1 `make signoff` was 1.0 and the
+ECO, which took 179 minutes on eight threads in run r18, with CI sharing the machine for part of it. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, and the
 chain hop between two abutted models. Other targets: `make synth`, `make
