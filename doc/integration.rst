@@ -53,6 +53,13 @@ power in replay (specification, Release 1.2, power recovery). For the chip:
   register is now on a chain, so scan reaches every register.
 * Fourteen clock gates stop idle banks, each with its test enable on
   ``scan_en``, so every register takes every edge in shift.
+* Power for the chip's budget, per instance, in sustained replay (700 to
+  4,200 ns of the workload run, TT, functional mode): 40.6 mW on the first
+  routed 1.2 layout (run r19), 325 mW for the eight instances, against 47.7 mW
+  an instance for 1.0 and for 1.1. Of the 40.6 mW, 10.6 mW
+  are the specification's assumed SRAM figures and 10.9 mW the SRAMs' typical
+  Liberty power, so the figure is an estimate. The 1.2 figure over the whole
+  workload run, which is mostly configuration and read-back, was not taken.
 
 Hand-off views
 --------------

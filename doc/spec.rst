@@ -721,8 +721,16 @@ new implementation from synthesis inside the 1.1 outline and pins.
   and the reset synchronizers stay on the free-running clock.
 * Chain register. ``chain_in_valid`` arrives late and selects all 64 data bits,
   and in 1.0 and 1.1 the synchronous reset followed the selecting multiplexer
-  on that path. The reset now masks both inputs ahead of the multiplexer, so the
-  select passes one cell into the register.
+  on that path. The RTL now masks both inputs with the reset ahead of the
+  multiplexer, but synthesis factors the reset out again, so the routed path
+  still runs through a 65-load buffer, an ``AO22`` and an ``AND2``. Its slack at
+  SS is +38.5 ps on the first routed 1.2 layout (own timing with sign-off's
+  parasitics, run r19) against +16.2 ps in 1.1's sign-off report, from one
+  buffer level fewer on the select. (The worst setup path of 1.1 was not this
+  one but a tile's queue head into its read-modify-write, at +13.4 ps; in 1.2
+  the same kind of path is again the worst, at +15.1 ps.) What remains of the cause is that the chain registers are
+  clocked about 45 ps before the mean arrival that the port budget counts
+  from.
 * Clock tree. Settings select 1.2's choices in the 1.0 scripts, and their
   defaults rebuild 1.0 byte for byte. Leaf buffers are sized for their load:
   each starts at the smallest size and takes the next until its edge at SS is

@@ -21,3 +21,4 @@ r15_fresh_signoff,sign-off,+16.5,0,+7.8,0,0,15082,66325,"make signoff from a fre
 r16_release,sign-off,+16.5,0,+7.8,0,0,15082,66325,"release 1.0: make signoff from a fresh clone of 3fc5013, 125 min: SIGNOFF PASS with the die-area goal (27,975 um2) and every own check; layout identical to r15; lock compared in a second run in place"
 r17_image_freeze_eco,sign-off,+13.4,0,+7.8,0,0,15090,66414,"image-freeze ECO on the 1.0 database: 89 cells added, none moved, 242 nets rerouted; whole sign-off of the ECO SIGNOFF PASS (30 checks) with the patch of 261ce8b, and every own check passes with sign-off's parasitics"
 r18_release,sign-off,+13.4,0,+7.8,0,0,15090,66414,"release 1.1: make signoff from a fresh clone of 53b9287, 179 min: 1.0 rebuilt byte for byte as r16 and SIGNOFF PASS (29 checks), the ECO byte for byte as r17 and SIGNOFF PASS (30 checks); every own check passes on both"
+r19_power_recovery,sign-off,+15.1,0,+5.5,0,0,15164,66943,"release 1.2 in the working build (scripts of 4365f08): first route of the gated RTL with sized leaves; sign-off 28 passed, electrical failed (3 pins of one net 0.5 ps over 320 ps at FF) and record had no row; power 40.6 mW in the replay window against 47.7 mW for 1.0"

@@ -103,7 +103,7 @@ views and are estimates.
 
 | target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r19, first route) | from |
 |---|---|---|---|---|---|
-| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | POWER11 (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
+| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
 | power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | | sign-off `power` with the 1.0 limits |
 | core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | met (`slack` passed) | sign-off `slack`, func and shift, extracted |
 | hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | met (`slack` passed) | sign-off `slack` |
