@@ -217,6 +217,21 @@ Power, 1.0 against 1.2 in the window (sign-off's instance tables):
 
 The picture of the routed 1.2 block is ``runs/r19_routed.png``.
 
-Status at the end of this run record: the re-routed layout with the
-electrical repair, its whole sign-off, the views and hop checks, and the
-release run of 1.2 from a fresh clone are still to be made.
+Electrical repair
+-----------------
+
+With ``ECO_ELECTRICAL=repair`` the routed ECO (``make power-flow``, run on the
+same routed database) found setup +15.1 ps and hold +4.7 ps and no pin over a
+limit by the flow's own count, repaired slew and capacitance with a 10% margin
+(one buffer on two nets) and hold below 8 ps (24 buffers), and rerouted; fill
+and GDS followed. Sign-off on that layout, in two runs of some checks each:
+
+* ``--only electrical,slack,clocks,frozen,placement,routing``: all six pass;
+  setup +15.5 ps at SS, hold +6.1 ps at FF, clock skew 62.9 ps, clock slew
+  50.9 ps, 66,945 cells.
+* ``--only power``: **40.6 mW** (40.597) in the window, as before the repair.
+
+Status at the end of this run record: the repaired layout has not had the
+whole sign-off run (the other checks passed on the first route, and the
+``record`` rows are not yet written), the views and hop checks have not been
+run on 1.2, and the release run of 1.2 from a fresh clone is still to be made.

@@ -30,12 +30,14 @@ tree sizes leaves for their load, and its outline and pins are read from the
 whose defaults rebuild 1.0 byte for byte. Its locked bench, unit benches and
 enable proofs pass and run in CI. On its first routed layout (run r19)
 sign-off's power in the replay window is 40.6 mW against 47.7 mW for 1.0 and
-the target of 44.0 mW, and every sign-off check read so far passes except
-`electrical`: one net's edge is 0.5 ps over the 320 ps slew limit at FF at
-three pins. The routed ECO now repairs slew and capacitance as well
-(`ECO_ELECTRICAL=repair`), and the layout it gives has still to be signed off,
-with the views and hop checks, and then the release run of 1.2 from a fresh
-clone. Run r19 records where each stands.
+the target of 44.0 mW. Its whole sign-off run passed 28 checks and failed
+`electrical` (one net's edge 0.5 ps over the 320 ps slew limit at FF at three
+pins) and `record` (no recorded 1.2 figures yet). The routed ECO now repairs
+slew and capacitance as well (`ECO_ELECTRICAL=repair`), and on the layout it
+gives `electrical`, `slack`, `clocks`, `frozen`, `placement`, `routing` and
+`power` (40.6 mW) pass. Still to come: the whole sign-off run of that layout
+with its recorded figures, the views and hop checks, and the release run of 1.2
+from a fresh clone. Run r19 records where each stands.
 
 Release 1.1: Release 1.1 is release 1.0 and the
 image-freeze ECO made on its routed database (`CTRL.EYE_FREEZE`,
@@ -105,8 +107,8 @@ views and are estimates.
 |---|---|---|---|---|---|
 | power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
 | power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | | sign-off `power` with the 1.0 limits |
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | met (`slack` passed) | sign-off `slack`, func and shift, extracted |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | met (`slack` passed) | sign-off `slack` |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.1 ps (+15.5 after the repair) | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +5.5 ps (+6.1 after the repair) | sign-off `slack` |
 | throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | bench workload run |
 | latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | bench |
 | die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | same outline and pins as 1.1 (`frozen` passed) | sign-off `goals`, `frozen` |
@@ -116,14 +118,14 @@ views and are estimates.
 | SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | `make checks` |
 | clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | `make checks` |
 | clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.5 ps FF | `make checks` |
-| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | met (`clocks` passed) | sign-off `clocks` |
+| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | sign-off `clocks` |
 | utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | | flow, sign-off |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | passed | sign-off `ir` |
-| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | LVS clean; DRC of this run not yet read | sign-off `drc`, `lvs` |
-| slew and capacitance | Liberty's and the SDC's limits | met | met | 3 pins of one net 0.5 ps over 320 ps at FF; repaired by the routed ECO, sign-off again to come | sign-off `electrical` |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | sign-off `ir` |
+| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
+| slew and capacitance | Liberty's and the SDC's limits | met | met | 3 pins of one net 0.5 ps over 320 ps at FF; met after the routed ECO's repair | sign-off `electrical` |
 | shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation at SS and FF | `make checks` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | passed | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | not yet read | sign-off `mutants` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | passed (figures not read) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | sign-off `mutants` |
 | Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | not yet run | `make checks` |
 | abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | not yet run | `make checks` |
 | clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | not yet run | from the chain hop |
