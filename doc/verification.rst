@@ -297,6 +297,13 @@ new gate.
   still fails a copy without ``increment_valid`` in the commit gate's enable. No
   other unit bench lost an edge at its seeds on 1.0, 1.1 or 1.2 (counted in
   every bench).
+* Coverage and mutants on the 1.2 design (run r19): 100% of 827 lines and
+  99.4% of 312 branches. The two branches not taken are the ``else`` of
+  ``if (push)`` in the chain queue and of ``if (hand_off)`` at the syndrome
+  outputs: those registers now take an edge only when their gate's enable,
+  which is that same condition, is 1, so the branch cannot run. Mutants
+  96.7% of all and 100% in control, with the one survivor of 1.0 in the APB
+  front end (``!request`` stuck at 1 in ``start``) and none in the gating.
 * Replay activity. ``power/gate_duty.sh`` runs the bench's workload run on the
   1.2 RTL and counts each gate's edges from 700 to 4,200 ns: the tile queue
   gates pass 5.8 to 7.6% of the ``clk`` edges, the entry gate 2.8%, the commit

@@ -124,7 +124,7 @@ views and are estimates.
 | DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
 | slew and capacitance | Liberty's and the SDC's limits | met | met | 3 pins of one net 0.5 ps over 320 ps at FF; met after the routed ECO's repair | sign-off `electrical` |
 | shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation at SS and FF | `make checks` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | passed (figures not read) | sign-off `coverage` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | sign-off `mutants` |
 | Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | not yet run | `make checks` |
 | abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | not yet run | `make checks` |
