@@ -31,3 +31,20 @@ amorgos_fme_eco,setup_slack_ns,0.013376
 amorgos_fme_eco,synth_cells,64603
 amorgos_fme_eco,timed_endpoints,27080
 amorgos_fme_eco,wire_length_um,427463
+amorgos_fme_power,bench_latency_cycles,316
+amorgos_fme_power,bench_uis_per_cycle,10
+amorgos_fme_power,cell_area_um2,9091.69
+amorgos_fme_power,core_area_um2,27754.3
+amorgos_fme_power,die_area_um2,27975.4
+amorgos_fme_power,excepted_endpoints,968
+amorgos_fme_power,exceptions,14
+amorgos_fme_power,hold_slack_ns,0.006053
+amorgos_fme_power,latency_spread_cycles,0
+amorgos_fme_power,logic_power_mw,19.1058
+amorgos_fme_power,max_delays_ns,1.3389
+amorgos_fme_power,period_ns,0.8889
+amorgos_fme_power,power_mw,40.5973
+amorgos_fme_power,setup_slack_ns,0.015473
+amorgos_fme_power,synth_cells,64279
+amorgos_fme_power,timed_endpoints,27124
+amorgos_fme_power,wire_length_um,437194
