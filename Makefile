@@ -41,17 +41,19 @@ endef
 # the mean arrival or that of its launching registers, and a tap that already
 # feeds a clock gate counts worse by CTS_GATE_REUSE ps and may be at most
 # CTS_GATE_BRANCH um away; ECO_ELECTRICAL=repair lets the routed ECO repair slew
-# and capacitance too.
+# and capacitance too, and ECO_PORT_REACH (um) lets it buffer at the pin an
+# input port whose nearest cell lies further away.
 FLOORPLAN_START ?=
 CTS_LEAVES ?= strongest
 CTS_SRAM_LEAF ?= mean
 CTS_GATE_REUSE ?= 10.0
 CTS_GATE_BRANCH ?= 80.0
 ECO_ELECTRICAL ?=
+ECO_PORT_REACH ?=
 
 STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_START=$(FLOORPLAN_START) \
 	CTS_LEAVES=$(CTS_LEAVES) CTS_SRAM_LEAF=$(CTS_SRAM_LEAF) CTS_GATE_REUSE=$(CTS_GATE_REUSE) \
-	CTS_GATE_BRANCH=$(CTS_GATE_BRANCH) ECO_ELECTRICAL=$(ECO_ELECTRICAL)
+	CTS_GATE_BRANCH=$(CTS_GATE_BRANCH) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_PORT_REACH=$(ECO_PORT_REACH)
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)

@@ -33,7 +33,7 @@ route: $(BUILD)/5_2_route.odb
 # The ECO reads the routed database and extracts it. It writes the database
 # unchanged when nothing fails.
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call content_stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl flow/backend_extract.tcl $(BACKEND_COMMON),$(ECO_ELECTRICAL))
+	$(call content_stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl flow/backend_extract.tcl $(BACKEND_COMMON),$(strip $(ECO_ELECTRICAL) $(ECO_PORT_REACH)))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef \

@@ -35,7 +35,57 @@ if {$electrical} {
   set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "routed: $electrical_violations pins over a slew or capacitance limit"
 }
-if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && $electrical_violations == 0} {
+
+# With ECO_PORT_REACH set (in um), an input port whose nearest cell lies
+# further than that from its pin gets a buffer at the pin. The placement's
+# setup repair may remove a port's own buffer, and a port that then drives a
+# long wire shows the chip that wire's capacitance, which the timing model
+# lumps at the pin. The default adds none.
+proc far_ports {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || $net eq "NULL"
+        || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      set location [[$iterm getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] / double($dbu) - $x) + abs([lindex $location 1] / double($dbu) - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= $reach} {
+      continue
+    }
+    # Two microns inside the die from the pin's edge.
+    set edges [list [expr {$x - [$die xMin] / double($dbu)}] [expr {[$die xMax] / double($dbu) - $x}] \
+                 [expr {$y - [$die yMin] / double($dbu)}] [expr {[$die yMax] / double($dbu) - $y}]]
+    set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    switch $side {
+      0 { set x [expr {$x + 2.0}] }
+      1 { set x [expr {$x - 2.0}] }
+      2 { set y [expr {$y + 2.0}] }
+      3 { set y [expr {$y - 2.0}] }
+    }
+    lappend far [list [$bterm getName] $nearest $x $y]
+  }
+  return $far
+}
+set far_ports {}
+if {[info exists ::env(ECO_PORT_REACH)] && $::env(ECO_PORT_REACH) ne ""} {
+  set far_ports [far_ports $block $::env(ECO_PORT_REACH)]
+  puts "routed: [llength $far_ports] input ports with no cell within $::env(ECO_PORT_REACH) um of the pin"
+}
+
+if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && $electrical_violations == 0 && [llength $far_ports] == 0} {
   puts "nothing fails or lies within the hold margin, so the routed database passes on unchanged"
   write_db $build/5_3_eco.odb
   exit
@@ -66,6 +116,13 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+foreach port $far_ports {
+  lassign $port name nearest x y
+  puts [format "port %s: nearest cell %.1f um from the pin; buffer at (%.2f, %.2f)" $name $nearest $x $y]
+  set base [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [[[$block findBTerm $name] getNet] getName] \
+    -location [list $x $y] -buffer_name ${base}_pin_buffer -net_name ${base}_pin
+}
 if {$electrical} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }

@@ -1,10 +1,15 @@
 # RELEASE 1.2, POWER RECOVERY
 # The release 1.1 sources (the freeze patch on the 1.0 sources) take the
 # clock-gating patch in a copy, which is built again from synthesis by the
-# 1.0 flow in a folder of its own. Three settings select what 1.2 does
+# 1.0 flow in a folder of its own. Settings select what 1.2 does
 # differently: the outline and signal pins come from the 1.1 routed database,
-# clock-tree leaves are sized for their load, and each SRAM's leaf is chosen
-# by its launching registers. Stamps hold content hashes, as in the 1.0 flow.
+# clock-tree leaves are sized for their load, each SRAM's leaf is chosen by its
+# launching registers, and the routed ECO also repairs slew and capacitance and
+# buffers at its pin an input port with no cell within 25 um. In 1.0 and 1.1
+# every input's first cell lay within 35 um of its pin, and the views agreed
+# with the block within 4.5 ps; in the first 1.2 layout, chain_in_valid's nearest
+# cell lay 91 um from its pin, and its view was 10.9 ps off at TT.
+# Stamps hold content hashes, as in the 1.0 flow.
 POWER_BUILD := build/power
 POWER_SRC := $(POWER_BUILD)/src
 POWER_PATCH := power/clock_gating.patch
@@ -49,7 +54,8 @@ $(POWER_START): $(POWER_BUILD)/stamps/start
 # THE 1.0 FLOW ON THE 1.2 SOURCES
 POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))')
 POWER_FLOW = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" \
-	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 ECO_ELECTRICAL=repair
+	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 ECO_ELECTRICAL=repair \
+	ECO_PORT_REACH=25
 
 power-synth: $(POWER_DESIGN)
 	$(POWER_FLOW) synth
