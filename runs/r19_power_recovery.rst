@@ -231,7 +231,62 @@ and GDS followed. Sign-off on that layout, in two runs of some checks each:
   50.9 ps, 66,945 cells.
 * ``--only power``: **40.6 mW** (40.597) in the window, as before the repair.
 
-Status at the end of this run record: the repaired layout has not had the
-whole sign-off run (the other checks passed on the first route, and the
-``record`` rows are not yet written), the views and hop checks have not been
-run on 1.2, and the release run of 1.2 from a fresh clone is still to be made.
+Recorded figures
+----------------
+
+``signoff run signoff/amorgos_fme_power.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals --record``
+on the repaired layout wrote the 17 main figures of 1.2 to
+``runs/signoff.csv`` (power 40.597 mW, logic 19.106 mW, setup +15.5 ps, hold
++6.1 ps, 27,124 timed endpoints), so that the ``record`` check has rows to
+compare.
+
+Views and hop check
+-------------------
+
+The views of the repaired layout (the ``views`` stage of the 1.2 build) and the
+own checks on it, with the flow's parasitics:
+
+* SLVT 10.41%, four-state, scan shift through all eight chains, shift hold at
+  SS (+22.2 ps) and FF (+7.4 ps), clock tree at SS 278.8 ps and 66.9 ps, at FF
+  190.0 ps and 62.7 ps: all pass.
+* ``chain_hop``: setup +395.7 ps at SS and hold +119.2 ps at FF, pass.
+* ``views_timing`` failed at TT::
+
+     chain_in_valid       max    -10.9 ps  at chain_in_valid
+   FAIL views_timing: tt chain_in_valid max: model slack 775.6 ps, block 786.5 ps, difference -10.9 ps
+
+  and stood at -6.8 ps at SS and -9.1 ps at FF on the same port. The next
+  worst port was ``rec_phase[20]`` at up to 3.7 ps; every other port was within
+  1.3 ps.
+
+Diagnosis: ``chain_in_valid``'s only load, a ``BUFx12f`` wire buffer, stood
+91 um from the pin, so the port drove 91 um of wire. The TT view gives the
+port 17.2 fF of input capacitance (3.2 fF in 1.1), and the model lumps that
+wire at the pin, where the block's analysis sees it distributed behind the
+driver. In the 1.1 layout every input's nearest cell lay within 35 um of its
+pin (the farthest ``chain_in_data[19]``, whose view was the worst port at
+4.5 ps). In the 1.2 layout two inputs lay further than 25 um: ``chain_in_valid``
+at 91.2 um and ``rec_phase[20]`` at 39.1 um.
+
+Fix: the routed ECO takes a setting ``ECO_PORT_REACH`` (um); an input port
+with no cell within that distance of its pin gets a ``BUFx6f`` 2 um inside the
+pin, before the ECO's repairs. 1.2 sets 25 um; the default adds none, so 1.0
+and 1.1 are built as before (commit ``2ebcc96``). On the repaired route the ECO
+then buffered both ports, inserted again one buffer for slew on two nets and 24
+hold buffers, and rerouted 51 nets with no violation left.
+
+On that layout, in the working build with THREADS=8, the ``views`` stage and
+the own views and hop checks gave::
+
+   PASS views_timing: ss worst +1.5 ps at chain_in_data[57], limit 10 ps
+   PASS views_timing: tt worst +1.2 ps at chain_in_data[51], limit 10 ps
+   PASS views_timing: ff worst +1.3 ps at chain_in_data[51], limit 10 ps
+   ss setup: worst slack 395.7 ps at u_east/chain_in_data[2] over 65 bits
+   ff hold: worst slack 119.2 ps at u_east/chain_in_data[29] over 65 bits
+
+with ``chain_in_valid`` now within 0.5 ps and ``rec_phase`` within 1.0 ps at
+every corner.
+
+Status at the end of this run record: the release run of 1.2 from a fresh
+clone of ``2ebcc96`` is under way (run r20).
