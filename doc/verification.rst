@@ -380,9 +380,16 @@ What the bench does not check
 * The APB unit bench of release 1.1 fails at seeds 7, 15, 17 and 21 of 4 to 30
   on the 1.1 and 1.2 copies, with ``EYE_FREEZE`` reported as changing outside
   the acknowledge's cycle at 2 ns, while the 1.0 bench passes those seeds and
-  no clock edge is lost. The check probably runs during the reset
-  synchronizer's random start state; this was not confirmed. The seeds that
-  ``make unit`` runs (1 to 3) pass.
+  no clock edge is lost. A copy of the bench that prints the signals at each
+  of the first ``clk`` edges (seed 7, Verilator) shows the cause: the random
+  start state gives the core reset synchronizer's output 0 and ``EYE_FREEZE``
+  1 at the first edge, which resets the register; at the second edge the
+  synchronizer's random state has already released the reset, so the check
+  runs and sees the reset's own clearing of ``EYE_FREEZE`` as a change without
+  an acknowledge. The check does not exclude a change made by the reset in
+  the cycle before; the RTL does what the specification says. The bench is
+  part of the locked freeze patch and stays as it is; the seeds that ``make
+  unit`` runs (1 to 3) pass.
 
 Unit benches
 ------------
