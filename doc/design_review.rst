@@ -298,9 +298,9 @@ reviewed before its patch and settings were written. The cases are marked PR.
        bound is taken only if all do.
      - the tree stage's log of each candidate; the own clock check
        (insertion, skew at every clock pin) at SS and FF and sign-off's
-       ``clocks`` check (slew at every clock pin) on the 1.2 layout; on the
-       first routed layout (run r19) skew 66.9 ps at SS and 62.5 ps at FF
-       over every sink, clock slew 50.9 ps, ``clocks`` passed
+       ``clocks`` check (slew at every clock pin) on the 1.2 layout; in the
+       release run r20 skew 66.9 ps at SS and 62.7 ps at FF over every sink,
+       clock slew 50.9 ps, ``clocks`` passed
    * - PR-2
      - Weaker trunk buffers use up the 64 ps of insertion headroom for little
        power.
@@ -309,7 +309,7 @@ reviewed before its patch and settings were written. The cases are marked PR.
        builder's strongest size, and a leaf's delay may grow by at most 10 ps
        over that size's.
      - the clock check at SS and FF, and the tree's power before and after in
-       the run record (run r19: insertion 278.8 ps at SS; tree buffers
+       the run record (run r20: insertion 278.8 ps at SS; tree buffers
        6.79 mW in 1.0, 3.09 mW in 1.2)
    * - PR-3
      - A gate over the APB request synchronizer misses a request that rises
@@ -337,6 +337,6 @@ reviewed before its patch and settings were written. The cases are marked PR.
      - medium
      - Power is taken from 700 to 4,200 ns of the workload run, where every
        stage carries traffic, and the target is set there.
-     - sign-off ``power`` on the 1.2 layout (40.6 mW on the first routed
-       layout, run r19), and on the 1.0 and 1.1 layouts with the 1.2 limits
+     - sign-off ``power`` on the 1.2 layout (40.6 mW in the release run r20),
+       and on the 1.0 and 1.1 layouts with the 1.2 limits
        (47.7 mW each) for the comparison

@@ -39,23 +39,39 @@ Release 1.2
 -----------
 
 Release 1.2 is built again from synthesis with the 1.1 function and lower
-power in replay (specification, Release 1.2, power recovery). For the chip:
+power in replay (specification, Release 1.2, power recovery). `make
+power-views` writes its layout and views to ``build/power`` and ``build/power/views``;
+its figures come from the release run r20, a fresh clone of commit
+``2ebcc96``. For the chip:
 
 * The outline, the pin shapes, the pin order and the keep-out are 1.1's, read
   from the 1.1 routed database, and sign-off's ``frozen`` check holds the 1.2
   layout to them, so the floorplan and the abutment stand as they are.
-* The netlist, the parasitics, the Liberty views, the SDC and the GDS are new.
+* The LEF abstract is the same file as in 1.1 and 1.0 (compared byte for
+  byte). The netlist, the parasitics, the Liberty views, the SDC and the GDS
+  are new.
+* The Liberty views keep every arc of 1.1 (1,528 in each), with new values:
+  arcs moved by up to 89.5 ps at SS, 54.4 ps at TT and 38.4 ps at FF, most in
+  the chain inputs' setup and hold constraints (``chain_in_data[19]`` +89.5 ps
+  of setup at SS) and in ``apb_rdata``'s clock-to-output (up to 81.8 ps earlier
+  at SS). Input pins now load at most 5.1 fF at TT (``chain_in_data[51]``),
+  against 9.7 fF in 1.1; ``chain_in_valid`` loads 1.5 fF. A chip timed with the
+  1.1 views must be timed again with these.
+* The hop check on the 1.2 views gives +395.7 ps of setup at SS and +119.2 ps
+  of hold at FF, so the skew budget between neighbouring copies (Abutment and
+  clock skew) becomes at most 119 ps later and at most 395 ps earlier for the
+  receiving copy.
 * The scan chains are new. There are eight, as before: seven on ``clk`` of 903
   or 904 flip-flops and one on ``pclk`` of 67 (the chain report of the 1.2
-  global placement). ASAP7's scan flip-flops have only ``QN``, so a bit is
+  global placement, the same in runs r19 and r20). ASAP7's scan flip-flops have only ``QN``, so a bit is
   inverted at every flip-flop it passes; the scan shift check gives each
   chain's length, order and inversion from the netlist. The ``EYE_FREEZE``
   register is now on a chain, so scan reaches every register.
 * Fourteen clock gates stop idle banks, each with its test enable on
   ``scan_en``, so every register takes every edge in shift.
 * Power for the chip's budget, per instance, in sustained replay (700 to
-  4,200 ns of the workload run, TT, functional mode): 40.6 mW on the first
-  routed 1.2 layout (run r19), 325 mW for the eight instances, against 47.7 mW
+  4,200 ns of the workload run, TT, functional mode): 40.6 mW (release run
+  r20), 325 mW for the eight instances, against 47.7 mW
   an instance for 1.0 and for 1.1. Of the 40.6 mW, 10.6 mW
   are the specification's assumed SRAM figures and 10.9 mW the SRAMs' typical
   Liberty power, so the figure is an estimate. The 1.2 figure over the whole
@@ -213,7 +229,13 @@ database (run r17):
      -
      - +119.1 ps
 
-The skew budget above holds for both releases.
+The skew budget above holds for both releases. In the 1.2 release run r20,
+with sign-off's parasitics at SS and FF, every port's model agreed with the
+block within 1.5 ps at SS, 1.2 ps at TT and 1.3 ps at FF, and the chain hop
+had +395.7 ps of setup and +231.0 ps of hold at SS and +604.4 ps of setup and
++119.2 ps of hold at FF. For 1.2 copies the receiving copy's clock may
+therefore arrive up to 119.2 ps later (FF) or 395.7 ps earlier (SS) than the
+sending copy's.
 
 Without the early models the early side of the outputs differed by up to
 33.9 ps at SS (run r13).
@@ -227,8 +249,9 @@ register before any SRAM, so the models' port arcs do not rest on these views.
 The following figures do, and are estimates:
 
 * setup and hold slack of the block's paths into and out of the seven SRAMs;
-* the block's power (46.9 mW on the workload) and the static IR drop (0.60%)
-  computed from it;
+* the block's power (1.0 and 1.1: 46.9 mW on the whole workload run, 47.7 mW
+  from 700 to 4,200 ns; 1.2: 40.6 mW from 700 to 4,200 ns) and the static IR
+  drop (0.60%) computed from it;
 * the clock tree's insertion and skew at the SRAM clock pins, which load the
   tree with their typical pin capacitance.
 
@@ -236,7 +259,7 @@ What was not checked
 --------------------
 
 * The chip was not timed flat with the block's netlist and parasitics. Hold
-  inside the block has 7.8 ps of margin at FF, and flat timing at the chip can
+  inside the block has 7.8 ps of margin at FF in 1.0 and 1.1 and 6.0 ps in 1.2, and flat timing at the chip can
   read a few picoseconds worse than the block alone.
 * The hop check takes both copies' clocks as arriving together. The chip's skew
   between neighbours must be held to the budget above by the chip's own timing.

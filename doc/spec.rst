@@ -728,7 +728,8 @@ new implementation from synthesis inside the 1.1 outline and pins.
   parasitics, run r19) against +16.2 ps in 1.1's sign-off report, from one
   buffer level fewer on the select. (The worst setup path of 1.1 was not this
   one but a tile's queue head into its read-modify-write, at +13.4 ps; in 1.2
-  the same kind of path is again the worst, at +15.1 ps.) What remains of the cause is that the chain registers are
+  the same kind of path was again the worst on the first route, at +15.1 ps;
+  sign-off's worst setup slack in the release run r20 is +15.6 ps.) What remains of the cause is that the chain registers are
   clocked about 45 ps before the mean arrival that the port budget counts
   from.
 * Clock tree. Settings select 1.2's choices in the 1.0 scripts, and their
@@ -742,6 +743,12 @@ new implementation from synthesis inside the 1.1 outline and pins.
   registers that launch the SRAM's inputs. The gates are placed up the tree as
   in 1.0, with a smaller cost for a tap that already feeds a gate and a longer
   reach, and are placed a second time once the gate buffers load their taps.
+* Routed ECO. With 1.2's settings the routed ECO also repairs slew and
+  capacitance with a 10% margin, since the stages before routing judge them on
+  estimated wires, and buffers at its pin (a ``BUFx6f`` 2 um inside the edge)
+  each input whose nearest cell lies over 25 um from the pin, so that no port
+  shows the chip a long wire that its timing model lumps at the pin. In the
+  release it buffered ``chain_in_valid`` (91 um) and ``rec_phase[20]`` (39 um).
 * Floorplan. The outline and the signal pins are read from the 1.1 routed
   database (``power/start_floorplan.tcl``), so that the abstract is 1.1's; the
   SRAMs, keep-out and grid follow from the outline by the 1.0 scripts.

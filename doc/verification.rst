@@ -297,7 +297,7 @@ new gate.
   still fails a copy without ``increment_valid`` in the commit gate's enable. No
   other unit bench lost an edge at its seeds on 1.0, 1.1 or 1.2 (counted in
   every bench).
-* Coverage and mutants on the 1.2 design (run r19): 100% of 827 lines and
+* Coverage and mutants on the 1.2 design (run r19, and the same in the release run r20): 100% of 827 lines and
   99.4% of 312 branches. The two branches not taken are the ``else`` of
   ``if (push)`` in the chain queue and of ``if (hand_off)`` at the syndrome
   outputs: those registers now take an edge only when their gate's enable,

@@ -289,4 +289,4 @@ with ``chain_in_valid`` now within 0.5 ps and ``rec_phase`` within 1.0 ps at
 every corner.
 
 Status at the end of this run record: the release run of 1.2 from a fresh
-clone of ``2ebcc96`` is under way (run r20).
+clone of ``2ebcc96`` followed as run r20.

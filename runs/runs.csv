@@ -22,3 +22,4 @@ r16_release,sign-off,+16.5,0,+7.8,0,0,15082,66325,"release 1.0: make signoff fro
 r17_image_freeze_eco,sign-off,+13.4,0,+7.8,0,0,15090,66414,"image-freeze ECO on the 1.0 database: 89 cells added, none moved, 242 nets rerouted; whole sign-off of the ECO SIGNOFF PASS (30 checks) with the patch of 261ce8b, and every own check passes with sign-off's parasitics"
 r18_release,sign-off,+13.4,0,+7.8,0,0,15090,66414,"release 1.1: make signoff from a fresh clone of 53b9287, 179 min: 1.0 rebuilt byte for byte as r16 and SIGNOFF PASS (29 checks), the ECO byte for byte as r17 and SIGNOFF PASS (30 checks); every own check passes on both"
 r19_power_recovery,sign-off,+15.1,0,+5.5,0,0,15164,66943,"release 1.2 in the working build (scripts of 4365f08): first route of the gated RTL with sized leaves; sign-off 28 passed, electrical failed (3 pins of one net 0.5 ps over 320 ps at FF) and record had no row; power 40.6 mW in the replay window against 47.7 mW for 1.0"
+r20_release_1_2,sign-off,+15.6,0,+6.0,0,0,15061,66947,"release 1.2: make signoff THREADS=8 from a fresh clone of 2ebcc96, 282 min: 1.0 and 1.1 databases byte for byte as r18, 1.2 as the working build of r19 after the port buffers; SIGNOFF PASS (30 checks, lock and record included), every own check passes; power 40.6 mW in the replay window (1.0: 47.7); area here is cells and macros from sign-off placement"

@@ -11,33 +11,45 @@ changed in four SRAM tiles, which software can freeze to read one consistent
 copy, and passes one 64-bit summary record per codeword along a chain of
 abutted instances. Configuration is over APB.
 
-![routed block](runs/r16_routed.png)
+![routed block](runs/r20_routed.png)
 
-The picture is the routed 1.0 block with the signal wires of M2 to M5: the
-record SRAMs on the north-west, the eye tiles on the north-east, and the
-monitor keep-out as the dark square low on the vertical midline. The image
-freeze of release 1.1 adds 89 cells to this layout and moves none
-(`runs/r17_eco_changed.png` shows them).
+The picture is the routed 1.2 block (release run r20) with the signal wires of
+M2 to M5: the record SRAMs on the north-west, the eye tiles on the north-east,
+and the monitor keep-out as the dark square low on the vertical midline. The
+routed 1.0 block is `runs/r16_routed.png`, and the 89 cells that the image
+freeze of release 1.1 adds to it are shown in `runs/r17_eco_changed.png`.
 
-**Status: release 1.1 is the signed-off release; release 1.2, power
-recovery, is built and routed but not yet signed off.** Release 1.2 is the 1.1
-function at lower power in replay (at most 44.0 mW from 700 to 4,200 ns of the
-workload run). Its RTL is the 1.1 RTL with the clock-gating patch
+**Status: release 1.2, power recovery, is the signed-off release.** Release
+1.2 is the 1.1 function, cycle for cycle at every port and register read, at
+lower power in replay: sign-off's power from 700 to 4,200 ns of the workload
+run is 40.6 mW, against 47.7 mW for 1.0 and 1.1 and the target of at most
+44.0 mW. Its RTL is the 1.1 RTL with the clock-gating patch
 `power/clock_gating.patch` (nine more clock gates over banks that hold in
-replay, and the chain register's reset moved ahead of its multiplexer), its
-tree sizes leaves for their load, and its outline and pins are read from the
-1.1 database; `make power-flow` builds it with the 1.0 scripts and settings
-whose defaults rebuild 1.0 byte for byte. Its locked bench, unit benches and
-enable proofs pass and run in CI. On its first routed layout (run r19)
-sign-off's power in the replay window is 40.6 mW against 47.7 mW for 1.0 and
-the target of 44.0 mW. Its whole sign-off run passed 28 checks and failed
-`electrical` (one net's edge 0.5 ps over the 320 ps slew limit at FF at three
-pins) and `record` (no recorded 1.2 figures yet). The routed ECO now repairs
-slew and capacitance as well (`ECO_ELECTRICAL=repair`), and on the layout it
-gives `electrical`, `slack`, `clocks`, `frozen`, `placement`, `routing` and
-`power` (40.6 mW) pass. Still to come: the whole sign-off run of that layout
-with its recorded figures, the views and hop checks, and the release run of 1.2
-from a fresh clone. Run r19 records where each stands.
+replay, and the chain register's reset moved ahead of its multiplexer). It is
+built again from synthesis by the 1.0 scripts, with settings whose defaults
+rebuild 1.0 byte for byte: its outline and pins are read from the 1.1
+database, its clock tree sizes leaves for their load and picks each SRAM's leaf
+by its launching registers, and its routed ECO also repairs slew and
+capacitance and buffers at its pin an input whose nearest cell is over 25 um
+away. The release run r20 was `make signoff THREADS=8` in a fresh clone of
+commit `2ebcc96` beside the locked limits, from an empty build folder. It
+rebuilt the final databases of 1.0 and 1.1 byte for byte as in run r18 (it
+does not sign them off again; `make signoff-1.0` and `make signoff-1.1` do),
+built 1.2, and gave SIGNOFF PASS (30 checks, lock included) with every own
+check passed on the 1.2 layout, in 282 minutes on eight threads. Later
+commits change only documents and run records. `signoff/pending` is empty.
+The integration notes (`doc/integration.rst`, Release 1.2) say which views
+changed (the LEF did not), the new scan chains and the power per instance for
+the chip's budget.
+
+Closed for this release: the power goal (40.6 mW against 44.0 mW); the
+breakdown by unit, cell group, clock-tree level and clock gate
+(`scripts/power_breakdown.py`, `make power-breakdown`); the enable proofs of the
+six new gate kinds, each seen to fail on wrong-enable copies (`make
+power-proofs`); the review cases PR-1 to PR-5, each with its test or run
+(`doc/design_review.rst`); the locked bench on the 1.2 RTL and netlist, coverage
+and mutants on the 1.2 design, and the unit benches of the gated copy (`make
+power-unit`).
 
 Release 1.1: Release 1.1 is release 1.0 and the
 image-freeze ECO made on its routed database (`CTRL.EYE_FREEZE`,
@@ -61,7 +73,7 @@ integration notes (`doc/integration.rst`) are the hand-off note: the views and
 which of them the ECO changed, the software sequence of the freeze, the
 abutment and clock skew budgets, the estimates and what was not checked.
 
-Closed for this release: the image freeze with its exact cycles in the
+Closed in release 1.1: the image freeze with its exact cycles in the
 interface description; the review cases EF-1 to EF-4 of the freeze, each with
 its test or run (`doc/design_review.rst`); the bench's freeze tests under
 traffic, at every offset of a burst, and against `EYE_CLEAR`, `STAT_CLEAR` and
@@ -71,7 +83,7 @@ where only the one run that sets `CTRL[1]` differs.
 Open, and listed in the verification and integration notes:
 
 * Sign-off's `rtl` check proves all but about 100 of its 20,000 compare points
-  (101 in 1.0, 91 in the ECO); those are Galois-field sums in the solver and
+  (101 in 1.0, 91 in the ECO, 117 in 1.2); those are Galois-field sums in the solver and
   the Chien search whose mapped XOR structure the proof cannot match to the
   RTL's, and they rest on 64 random runs of 20,000 cycles. `equiv` proves
   every point.
@@ -84,8 +96,16 @@ Open, and listed in the verification and integration notes:
   estimates.
 * `apb_enable` is unread by design, and listed in the sign-off configuration
   with its reason.
-* The `EYE_FREEZE` register is off the scan chains, so that the chains keep
-  their 1.0 length and polarity; scan does not reach it.
+* In 1.1 the `EYE_FREEZE` register is off the scan chains, so that the chains
+  keep their 1.0 length and polarity, and scan does not reach it; in 1.2 it is
+  on a chain.
+* 1.2: hold buffers rose from 3,717 to 3,925 in all, since the gated banks sit
+  up to 32 ps from the tree's mean; those before SRAM inputs fell from 1,326 to
+  1,078. Skew is 66.9 ps at SS and 62.7 ps at FF against 80 ps.
+* 1.2: the worst data slew at FF is 319.7 ps against the 320 ps limit.
+* 1.2: the five clock gates of 1.0 have no SBY proof and rest, as in 1.0, on
+  the bench and sign-off's checks; an enable held on more than it needs costs
+  only power, which no bench sees.
 * The chip was not timed flat. The hop check takes the clock as reaching
   neighbouring copies together, and the chip must hold the skew to the stated
   budget.
@@ -98,38 +118,36 @@ Release 1.0 figures come from its release run r16 and release 1.1 figures from
 the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
 31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). The replay
 power of 1.0 and 1.1 was measured on those layouts with the 1.2 limits. Release
-1.2 figures come from its first routed layout in the working build (run r19,
-the scripts of commit `4365f08` with the routed ECO that repaired timing only),
-not from a release run. Figures that involve the SRAMs rest on their typical-only
-views and are estimates.
+1.2 figures come from its release run r20 (commit `2ebcc96`). Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r19, first route) | from |
+| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | from |
 |---|---|---|---|---|---|
 | power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
-| power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | | sign-off `power` with the 1.0 limits |
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.1 ps (+15.5 after the repair) | sign-off `slack`, func and shift, extracted |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +5.5 ps (+6.1 after the repair) | sign-off `slack` |
+| power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | not taken | sign-off `power` with the 1.0 limits |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.6 ps | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +6.0 ps | sign-off `slack` |
 | throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | bench workload run |
 | latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | bench |
-| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | same outline and pins as 1.1 (`frozen` passed) | sign-off `goals`, `frozen` |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,943 final | synthesis, `make checks` |
+| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | 27,975 um2, the 1.1 outline and pins (`frozen`) | sign-off `goals`, `frozen` |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,947 final | synthesis, `make checks` |
 | ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | | sign-off `frozen`, `goals` |
 | 1.0 cells kept in place | none moved | | none moved, removed or resized | | sign-off `frozen` |
 | SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | `make checks` |
 | clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | `make checks` |
-| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.5 ps FF | `make checks` |
+| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.7 ps FF | `make checks` |
 | clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | sign-off `clocks` |
-| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | | flow, sign-off |
+| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | 54.6% after routing | flow, sign-off |
 | static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | sign-off `ir` |
 | DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
-| slew and capacitance | Liberty's and the SDC's limits | met | met | 3 pins of one net 0.5 ps over 320 ps at FF; met after the routed ECO's repair | sign-off `electrical` |
-| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation at SS and FF | `make checks` |
+| slew and capacitance | Liberty's and the SDC's limits | met | met | met; worst 319.7 ps at FF against 320 ps | sign-off `electrical` |
+| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation, +7.4 ps at FF | `make checks` |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | sign-off `mutants` |
-| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | not yet run | `make checks` |
-| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | not yet run | `make checks` |
-| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | not yet run | from the chain hop |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | not yet | `make signoff` |
+| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | `make checks` |
+| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | `make checks` |
+| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | from the chain hop |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | `make signoff` |
 
 ## Layout of the repository
 
@@ -180,8 +198,9 @@ and the ECO to the 1.1 database, which gives 1.2 its outline, pins and frozen
 start, builds 1.2 from synthesis to GDS and views, runs the whole sign-off of
 `signoff/amorgos_fme_power.toml` and then the own checks on the 1.2 layout.
 `make signoff-1.0` and `make signoff-1.1` sign off the earlier releases, and
-`make signoff-all` runs all three. In release 1.1 `make signoff` was 1.0 and the
-ECO, which took 179 minutes on eight threads in run r18, with CI sharing the machine for part of it. The own checks are the SLVT share, a four-state reset simulation, a
+`make signoff-all` runs all three. `make signoff` took 282 minutes on eight
+threads in the release run r20 (in release 1.1 it was 1.0 and the ECO, 179
+minutes in run r18). The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, and the
 chain hop between two abutted models. Other targets: `make synth`, `make
