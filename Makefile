@@ -118,6 +118,10 @@ $(BUILD)/reports/3_2_detail_place.png: $(BUILD)/3_2_detail_place.odb flow/pictur
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/picture_final.log flow/picture.tcl
 
+# Cells coloured by unit, with the SRAMs, keep-outs and pins, and no wires.
+$(BUILD)/reports/%_units.png: $(BUILD)/%.odb scripts/unit_picture.tcl scripts/unit_picture.py
+	PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) -log $(BUILD)/logs/units_$*.log scripts/unit_picture.tcl
+
 picture: $(BUILD)/reports/3_2_detail_place.png
 picture-final: $(BUILD)/reports/6_final.png
 
@@ -167,17 +171,18 @@ include scripts/checks.mk
 include tests/unit/unit.mk
 include eco/eco.mk
 include power/power.mk
+include fast/fast.mk
 
 # SIGN-OFF
-# Release 1.2 by default; each earlier release has a target of its own that
-# rebuilds and signs it off: 1.0, and 1.1, the image-freeze ECO on the 1.0
-# database. Each is the whole sign-off run followed by the project's own
-# checks on its layout. Every part runs even when one before it fails, and
-# any failure fails the target.
+# Release 1.3 by default; each earlier release has a target of its own that
+# rebuilds and signs it off: 1.0, 1.1, the image-freeze ECO on the 1.0
+# database, and 1.2, the power recovery. Each is the whole sign-off run
+# followed by the project's own checks on its layout. Every part runs even
+# when one before it fails, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/amorgos_fme
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-all
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-all
 signoff-1.0: finish views
 	status=0; \
 	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
@@ -189,11 +194,14 @@ signoff-1.0: finish views
 
 signoff-1.1: eco-signoff
 
-signoff: power-signoff
+signoff-1.2: power-signoff
+
+signoff: fast-signoff
 
 signoff-all:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	exit $$status

@@ -4,14 +4,15 @@
 # tree with the clock gating.
 # Usage: power/patch_tree.sh BASE_TREE PATCHED_TREE > power/clock_gating.patch
 set -euo pipefail
+context=${PATCH_CONTEXT:-3}
 base=$1
 tree=$2
 status=0
 for file in $(cd "$tree" && find design.json rtl tb model tests -type f ! -name '*.pyc' | sort); do
   if [ -f "$base/$file" ]; then
-    diff -u --label "a/$file" --label "b/$file" "$base/$file" "$tree/$file" || status=$?
+    diff -U "$context" --label "a/$file" --label "b/$file" "$base/$file" "$tree/$file" || status=$?
   else
-    diff -u --label /dev/null --label "b/$file" /dev/null "$tree/$file" || status=$?
+    diff -U "$context" --label /dev/null --label "b/$file" /dev/null "$tree/$file" || status=$?
   fi
   [ "$status" -le 1 ] || exit "$status"
   status=0
