@@ -27,6 +27,11 @@ VIEWS_SPEF_ss ?= $(VIEWS_DIR)/amorgos_fme_ss.spef
 VIEWS_SPEF_tt ?= $(VIEWS_DIR)/amorgos_fme_tt.spef
 VIEWS_SPEF_ff ?= $(VIEWS_DIR)/amorgos_fme_ff.spef
 HOP_CORNERS ?= ss ff
+# Clock periods and the skew between two abutted copies, in ps. A release that
+# runs faster sets them on the command line.
+PORT_PERIOD ?= 888.9
+HOP_PERIOD ?= 888.9
+HOP_SKEW ?= 0
 # The early models serve the early analysis; a check case without them sets
 # this empty.
 VIEWS_EARLY ?= _early
@@ -79,10 +84,10 @@ check-views:
 	for corner in $(VIEWS_CORNERS); do \
 	  case $$corner in ss) spef=$(VIEWS_SPEF_ss);; tt) spef=$(VIEWS_SPEF_tt);; ff) spef=$(VIEWS_SPEF_ff);; esac; \
 	  table=$(CHECKS_BUILD)/views_$$corner; \
-	  PORT_SOURCE=block PORT_CORNER=$$corner PORT_SDC=$(VIEWS_SDC) PORT_DB=$(VIEWS_DB) PORT_SPEF=$$spef \
+	  PORT_SOURCE=block PORT_CORNER=$$corner PORT_PERIOD=$(PORT_PERIOD) PORT_SDC=$(VIEWS_SDC) PORT_DB=$(VIEWS_DB) PORT_SPEF=$$spef \
 	    PORT_OUT=$$table.block FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/port_timing.tcl >$$table.block.log 2>&1; \
 	  grep -E '^(parasitics|FAIL)' $$table.block.log || true; \
-	  PORT_SOURCE=model PORT_CORNER=$$corner PORT_SDC=$(VIEWS_SDC) PORT_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib \
+	  PORT_SOURCE=model PORT_CORNER=$$corner PORT_PERIOD=$(PORT_PERIOD) PORT_SDC=$(VIEWS_SDC) PORT_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib \
 	    PORT_LIB_EARLY=$(if $(VIEWS_EARLY),$(VIEWS_DIR)/amorgos_fme_$${corner}$(VIEWS_EARLY).lib) \
 	    PORT_OUT=$$table.model FLOW_HOME=$(FLOW_HOME) $(CHECK_STA) scripts/port_timing.tcl >$$table.model.log 2>&1; \
 	  grep -E '^FAIL' $$table.model.log || true; \
@@ -90,16 +95,19 @@ check-views:
 	done; \
 	exit $$status
 
-# Two abutted instances, timed from the models, must meet the chain hop.
+# Two abutted instances, timed from the models, must meet the chain hop with
+# their clocks together and, where HOP_SKEW is set, with the east one's clock
+# that much earlier for setup and later for hold.
 check-hop:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	for corner in $(HOP_CORNERS); do \
 	  log=$(CHECKS_BUILD)/chain_hop_$$corner.log; \
 	  HOP_LIB=$(VIEWS_DIR)/amorgos_fme_$$corner.lib HOP_CORNER=$$corner HOP_OUT=$(CHECKS_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    HOP_PERIOD=$(HOP_PERIOD) HOP_SKEW=$(HOP_SKEW) \
 	    HOP_LIB_EARLY=$(if $(VIEWS_EARLY),$(VIEWS_DIR)/amorgos_fme_$${corner}$(VIEWS_EARLY).lib) \
 	    $(CHECK_STA) scripts/chain_hop.tcl >$$log 2>&1 || status=1; \
-	  grep -E '^(ss|tt|ff) (setup|hold):|FAIL|PASS' $$log || true; \
+	  grep -E '^(ss|tt|ff) (setup|hold)(, east [0-9.]+ ps (earlier|later))?:|FAIL|PASS' $$log || true; \
 	  grep -q '^PASS chain_hop' $$log || status=1; \
 	done; \
 	exit $$status
@@ -141,6 +149,20 @@ test-checks:
 	$(call expect_failure,views,$(CHECKS_MAKE) check-views CHECKS_BUILD=$(CHECK_CASES) VIEWS_CORNERS=ss \
 	  VIEWS_DB=$(CHECK_CASES)/chain_slow.odb VIEWS_SPEF_ss= VIEWS_SDC=tests/cases/checks/chain_slow_ports.sdc \
 	  VIEWS_DIR=$(CHECK_CASES)/views_swapped VIEWS_EARLY=,FAIL views_timing: ss chain_out_valid max)
-	$(call expect_failure,hop,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ss \
+	$(call expect_failure,hop,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ss HOP_SKEW=0 \
 	  VIEWS_DIR=$(CHECK_CASES)/views_slow VIEWS_EARLY=,FAIL chain_hop: ss setup)
+	# The same block's fast view meets the hop at FF with the copies clocked
+	# together, and misses hold with the east copy 80 ps later.
+	mkdir -p $(CHECK_CASES)/views_fast
+	CASE_DB=$(CHECK_CASES)/chain_slow.odb CASE_CORNER=ff CASE_SDC=tests/cases/checks/chain_slow.sdc \
+	  CASE_LIB=$(CHECK_CASES)/views_fast/amorgos_fme_ff.lib FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) tests/cases/checks/case_model.tcl >$(CHECK_CASES)/views_fast.make.log 2>&1
+	@if $(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES)/hop_together HOP_CORNERS=ff HOP_SKEW=0 \
+	  VIEWS_DIR=$(CHECK_CASES)/views_fast VIEWS_EARLY= >$(CHECK_CASES)/hop_together.log 2>&1; then \
+	  cat $(CHECK_CASES)/hop_together.log; \
+	else \
+	  cat $(CHECK_CASES)/hop_together.log; echo "hop_skew failed with the copies clocked together"; exit 1; \
+	fi
+	$(call expect_failure,hop_skew,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ff HOP_SKEW=80 \
+	  VIEWS_DIR=$(CHECK_CASES)/views_fast VIEWS_EARLY=,FAIL chain_hop: ff hold slack -[0-9.]+ ps at .* with east 80 ps later)
 	@echo "every check failed on its bad case with its figure"

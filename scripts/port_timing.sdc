@@ -5,7 +5,8 @@
 set_case_analysis 0 [get_ports scan_en]
 
 # CLOCKS
-create_clock -name clk -period 888.9 [get_ports clk]
+set clk_period [expr {[info exists ::env(PORT_PERIOD)] ? $::env(PORT_PERIOD) : 888.9}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
