@@ -39,14 +39,15 @@ for tool in signoff yosys openroad verilator iverilog python3 sby; do
 done
 
 # UNIT BENCHES
-# The image-freeze patch is applied to a copy first, and the clock-gating
-# patch to a copy of that, so that each copy's unit benches run after the 1.0
-# ones. They run beside the steps below, on at most four threads, and are
+# The image-freeze patch is applied to a copy first, the clock-gating patch
+# to a copy of that and the timing patch to a copy of the second, so that each
+# copy's unit benches run after the 1.0 ones. They run beside the steps below, on at most four threads, and are
 # waited for at the end.
 step eco_src make eco-src
 step power_src make power-src
-( status=0; make unit || status=1; make eco-unit || status=1; make power-unit || status=1; exit $status ) \
-    >build/ci/unit_run.log 2>&1 &
+step fast_src make fast-src
+( status=0; make unit || status=1; make eco-unit || status=1; make power-unit || status=1; make fast-unit || status=1
+  exit $status ) >build/ci/unit_run.log 2>&1 &
 unit_pid=$!
 
 wait_for_unit() {
@@ -75,6 +76,14 @@ step eco_bench_1_0 eco/bench_release_1_0.sh
 signoff_step power_function run signoff/amorgos_fme_power.toml --only lock,design,bench --out build/ci/power_function
 step power_proofs make power-proofs
 step power_breakdown_fails tests/power_breakdown/run.sh
+
+# RELEASE 1.3
+# The locked bench at 800 ps on the timing patch, the units it changes proven
+# equal to 1.2 with a wrong copy that must fail, and the clock-gate proofs on
+# the 1.3 RTL.
+signoff_step fast_function run signoff/amorgos_fme_fast.toml --only lock,design,bench --out build/ci/fast_function
+step fast_equiv make fast-equiv
+step fast_equiv_fails make fast-equiv-fails
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
