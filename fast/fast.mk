@@ -48,28 +48,35 @@ $(FAST_BUILD)/stamps/settings: FORCE
 	@cmp -s $@.new $@ || { mv $@.new $@; rm -f $(FAST_BUILD)/stamps/synth; }
 	@rm -f $@.new
 
+# START FLOORPLAN
+# Release 1.1's outline and signal pins, as for 1.2, and the chain register's
+# region.
+FAST_START := $(FAST_BUILD)/start_floorplan.tcl
+
+$(FAST_START): $(POWER_START) fast/floorplan.tcl
+	cat $(POWER_START) fast/floorplan.tcl > $@
+
 # THE 1.0 FLOW ON THE 1.3 SOURCES
-# The outline and signal pins are release 1.1's, as for 1.2.
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL)" \
 	FLOW_SDC=constraints/fast/flow.sdc SDC_FILES="$(FAST_SDC_FILES)" \
 	SDC_FILE=$(ROOT)/constraints/fast/flow.sdc ABC_CLOCK_PERIOD_IN_PS=$(FAST_PERIOD_PS) \
-	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
+	FLOORPLAN_START=$(FAST_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
 	ECO_ELECTRICAL=repair ECO_PORT_REACH=25
 
 fast-synth: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings
 	$(FAST_FLOW) synth
 
-fast-place: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
+fast-place: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
 	$(FAST_FLOW) place
 
-fast-cts: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
+fast-cts: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
 	$(FAST_FLOW) cts
 
-fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
+fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
 	$(FAST_FLOW) route
 
-fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
+fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
 	$(FAST_FLOW) finish
 
 # HAND-OFF VIEWS
