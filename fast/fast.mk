@@ -19,7 +19,7 @@ define fast_stamp
 	@rm -f $(FAST_BUILD)/stamps/$(1).new
 endef
 
-.PHONY: fast-src fast-unit fast-synth fast-place fast-cts fast-route fast-flow fast-views fast-checks fast-signoff \
+.PHONY: fast-src fast-unit fast-synth fast-fence fast-place fast-cts fast-route fast-flow fast-views fast-checks fast-signoff \
 	fast-picture fast-profile fast-profile-1.2 fast-units fast-equiv fast-equiv-fails
 
 # PATCHED SOURCES
@@ -48,35 +48,38 @@ $(FAST_BUILD)/stamps/settings: FORCE
 	@cmp -s $@.new $@ || { mv $@.new $@; rm -f $(FAST_BUILD)/stamps/synth; }
 	@rm -f $@.new
 
-# START FLOORPLAN
-# Release 1.1's outline and signal pins, as for 1.2, and the chain register's
-# region.
-FAST_START := $(FAST_BUILD)/start_floorplan.tcl
-
-$(FAST_START): $(POWER_START) fast/floorplan.tcl
-	cat $(POWER_START) fast/floorplan.tcl > $@
-
 # THE 1.0 FLOW ON THE 1.3 SOURCES
+# The outline and signal pins are release 1.1's, as for 1.2. With
+# FAST_CHAIN_FENCE=yes the chain fence is drawn on the scan database between
+# the floorplan and placement; the script replaces any fence it finds and
+# writes the same database each time, so a run with nothing changed leaves
+# every later stage as it is.
+FAST_CHAIN_FENCE ?= no
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL)" \
 	FLOW_SDC=constraints/fast/flow.sdc SDC_FILES="$(FAST_SDC_FILES)" \
 	SDC_FILE=$(ROOT)/constraints/fast/flow.sdc ABC_CLOCK_PERIOD_IN_PS=$(FAST_PERIOD_PS) \
-	FLOORPLAN_START=$(FAST_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
+	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
 	ECO_ELECTRICAL=repair ECO_PORT_REACH=25
 
 fast-synth: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings
 	$(FAST_FLOW) synth
 
-fast-place: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
+fast-fence: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
+	$(FAST_FLOW) floorplan
+	if [ "$(FAST_CHAIN_FENCE)" = yes ]; then \
+	  FENCE_DB=$(FAST_BUILD)/2_3_scan.odb $(OPENROAD) -log $(FAST_BUILD)/logs/2_4_chain_fence.log fast/chain_fence.tcl; fi
+
+fast-place: fast-fence
 	$(FAST_FLOW) place
 
-fast-cts: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
+fast-cts: fast-fence
 	$(FAST_FLOW) cts
 
-fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
+fast-route: fast-fence
 	$(FAST_FLOW) route
 
-fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(FAST_START)
+fast-flow: fast-fence
 	$(FAST_FLOW) finish
 
 # HAND-OFF VIEWS
