@@ -19,7 +19,7 @@ define fast_stamp
 	@rm -f $(FAST_BUILD)/stamps/$(1).new
 endef
 
-.PHONY: fast-src fast-unit fast-synth fast-fence fast-place fast-cts fast-route fast-flow fast-views fast-checks fast-signoff \
+.PHONY: fast-src fast-unit fast-synth fast-place fast-cts fast-route fast-flow fast-views fast-checks fast-signoff \
 	fast-picture fast-profile fast-profile-1.2 fast-units fast-equiv fast-equiv-fails
 
 # PATCHED SOURCES
@@ -49,12 +49,7 @@ $(FAST_BUILD)/stamps/settings: FORCE
 	@rm -f $@.new
 
 # THE 1.0 FLOW ON THE 1.3 SOURCES
-# The outline and signal pins are release 1.1's, as for 1.2. With
-# FAST_CHAIN_FENCE=yes the chain fence is drawn on the scan database between
-# the floorplan and placement; the script replaces any fence it finds and
-# writes the same database each time, so a run with nothing changed leaves
-# every later stage as it is.
-FAST_CHAIN_FENCE ?= no
+# The outline and signal pins are release 1.1's, as for 1.2.
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL)" \
 	FLOW_SDC=constraints/fast/flow.sdc SDC_FILES="$(FAST_SDC_FILES)" \
@@ -65,21 +60,16 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_R
 fast-synth: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings
 	$(FAST_FLOW) synth
 
-fast-fence: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
-	$(FAST_FLOW) floorplan
-	if [ "$(FAST_CHAIN_FENCE)" = yes ]; then \
-	  FENCE_DB=$(FAST_BUILD)/2_3_scan.odb $(OPENROAD) -log $(FAST_BUILD)/logs/2_4_chain_fence.log fast/chain_fence.tcl; fi
-
-fast-place: fast-fence
+fast-place: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) place
 
-fast-cts: fast-fence
+fast-cts: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) cts
 
-fast-route: fast-fence
+fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) route
 
-fast-flow: fast-fence
+fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) finish
 
 # HAND-OFF VIEWS
