@@ -176,3 +176,4 @@ fast-equiv-fails: $(FAST_DESIGN)
 	patch -d $(FAST_BUILD)/equiv_case -p1 --quiet < tests/cases/fast/chain_gap_held.patch
 	if fast/equivalence.sh $(POWER_SRC)/rtl $(FAST_BUILD)/equiv_case/rtl $(FAST_BUILD)/equiv_case/work fme_chain; then \
 	  echo "fast-equiv-fails: the wrong gap count passed"; exit 1; fi
+include fast/proofs/proofs.mk

@@ -50,10 +50,22 @@ step fast_src make fast-src
   exit $status ) >build/ci/unit_run.log 2>&1 &
 unit_pid=$!
 
+# The clock-gate proofs of the 1.3 RTL take about nine minutes on four
+# processes, so they too run beside the steps below.
+( make fast-proofs ) >build/ci/fast_proofs_run.log 2>&1 &
+fast_proofs_pid=$!
+
 wait_for_unit() {
     wait "$unit_pid"
     local rc=$?
     cat build/ci/unit_run.log
+    return $rc
+}
+
+wait_for_fast_proofs() {
+    wait "$fast_proofs_pid"
+    local rc=$?
+    tail -n 20 build/ci/fast_proofs_run.log
     return $rc
 }
 
@@ -92,6 +104,7 @@ step floorplan_check make check-floorplan
 step floorplan_check_fails make test-check-floorplan
 step own_checks_fail make test-checks
 step unit wait_for_unit
+step fast_proofs wait_for_fast_proofs
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
