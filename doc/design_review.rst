@@ -340,3 +340,89 @@ reviewed before its patch and settings were written. The cases are marked PR.
      - sign-off ``power`` on the 1.2 layout (40.6 mW in the release run r20),
        and on the 1.0 and 1.1 layouts with the 1.2 limits
        (47.7 mW each) for the comparison
+
+Review of the speed grade
+-------------------------
+
+The plan for release 1.3, the 1.2 function at 800 ps in the 1.1 outline and
+pins, was reviewed before design work started (SG), and the review of release
+1.2 left four cases for it (R-8 to R-11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - Port budgets scaled with the period let the chip's unchanged port paths
+       fail: a ``rec_*`` path that uses 400 ps of the 413 ps that a 360 ps
+       budget leaves inside passes sign-off, and the whole path takes 827 ps.
+     - high
+     - The 1.3 limits keep 400, 400, 445 and 490 ps, which leave 373, 373, 328
+       and 283 ps inside the block.
+     - sign-off ``slack`` with the locked port budgets on the 1.3 layout;
+       the port paths by group in run r21
+   * - SG-2
+     - The hop passes with the copies' clocks together while the abutment
+       skew budget given to the chip no longer holds at 800 ps.
+     - high
+     - The 1.3 hop check also times the hop with the receiving copy 80 ps
+       earlier (setup, SS) and 80 ps later (hold, FF), and the integration
+       notes give the 1.3 budget beside 1.2's.
+     - ``make fast-checks`` (``check-hop`` with ``HOP_SKEW=80``); its bad case
+       in ``make test-checks`` passes together and fails hold with the east
+       copy 80 ps later
+   * - SG-3
+     - A shared SDC rewritten with variables rebuilds 1.0, 1.1 and 1.2
+       differently, and no run shows that 1.2 still rebuilds.
+     - high
+     - 1.3 has its own SDC files in ``constraints/fast`` and its own design
+       description from its patch; the flow takes them as make settings whose
+       defaults are the released files. The 1.3 LEF is compared with the 1.1
+       LEF.
+     - the release run's byte comparison of 1.0 and 1.1, its list of the
+       earlier builds' input files, and the LEF comparison
+   * - R-8
+     - The worst data slew at FF is 319.7 ps against 320 ps, although the
+       routed ECO repairs slew with a 10% margin.
+     - medium
+     - Found: the routed ECO's ``repair_design`` runs after
+       ``global_route -start_incremental`` and judges each net on the global
+       route's wire estimate, not on the extraction it reads. The worst net
+       of 1.2 (a ``BUFx10`` placement buffer driving 39 ``NOR2x1`` inputs)
+       reads 281.5 ps there, under the 288 ps that the margin allows, and
+       319.6 ps with the routed parasitics (112.5 ps on the placement
+       estimate). Its FF figure exceeds SS because the FF library's input
+       pins load the net by up to 42 fF against 36 fF.
+     - probe of the 1.2 layout in run r21; sign-off ``electrical`` on the 1.3
+       layout
+   * - R-9
+     - Skew rose from 55.7 ps (1.1) to 66.9 ps at SS and hold buffers from
+       3,717 to 3,925, from gated banks away from the tree's mean.
+     - medium
+     - Recorded for 1.3 with the tree's spread by group; the tree keeps 1.2's
+       settings in the first 1.3 layout.
+     - own clock check and hold-buffer count on the 1.3 layout (run r21)
+   * - R-10
+     - The five clock gates of 1.0 (the solver's and the four read-modify-write
+       gates) have no enable proof.
+     - medium
+     - Each is proven on the 1.3 RTL, gated against a free-running copy that
+       differs only in the gates' test enable: the solver's results in the
+       ``kes_done`` cycle and after it, and every eye output and SRAM access in
+       every cycle. Eighteen wrong-enable copies (late, early, one extra
+       iteration, stopped on a read, a sweep or a write, the wrong tile, a
+       term dropped) each fail with a trace from reset.
+     - ``make fast-proofs``, 113 of 113 cases with the 1.2 gates' cases
+   * - R-11
+     - The README picture shows the M2 to M5 wires over the whole block, so
+       the floorplan cannot be read at its size.
+     - low
+     - A picture with cells coloured by unit, the SRAMs, the keep-outs and the
+       pins, and no wires (``scripts/unit_picture.tcl``); the routed picture
+       stays in the run record.
+     - ``runs/r21_units.png``

@@ -756,6 +756,71 @@ new implementation from synthesis inside the 1.1 outline and pins.
   a ``[frozen]`` table whose start is the 1.1 routed database, keeping ports,
   pins, pin order and outline.
 
+Release 1.3, 1.25 GHz speed grade
+---------------------------------
+
+Release 1.3 is the block of the faster part: the 1.2 function, cycle for
+cycle, at a core clock of 800 ps (1.25 GHz, ten UIs a cycle, 12.5 GBd in
+replay), inside the 1.1 outline and pins, so that the chip's floorplan takes
+either part. Latency (316 cycles), throughput and every cycle of the interface
+description are 1.2's, and the solver keeps one iteration a cycle. Release 1.2
+stays the 1.125 GHz part.
+
+* Constraints. ``constraints/fast`` holds the 1.3 functional and flow SDC. The
+  chip's part of each port path keeps its length, so the port delays are
+  1.2's in picoseconds, which leaves less inside the block:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port
+       - outside delay
+       - left inside the block
+     * - ``rec_*`` in
+       - 400 ps
+       - 373 ps (800 - 400 - 27)
+     * - ``out_*`` out
+       - 400 ps
+       - 373 ps
+     * - ``chain_in_*`` in
+       - 445 ps
+       - 328 ps
+     * - ``chain_out_*`` out
+       - 490 ps
+       - 283 ps
+     * - ``apb_*``
+       - 2.0 ns on ``pclk``
+       - 2.97 ns
+
+  The scan ports take the core ports' 400 ps in the functional mode, and the
+  shift mode is 1.2's (``constraints/shift.sdc``). The reset bound is 400 ps,
+  half a core cycle, so that both copies of ``rst_n`` clear their synchronizers
+  in the same core cycle as before. The crossing bound is one core cycle,
+  800 ps, which is still half the two cycles that the ``clk`` synchronizer takes
+  and far inside the ``pclk`` synchronizer's 10 ns, so the held address, data
+  and response settle before they are sampled.
+* Sources. The 1.2 sources take a third patch, ``fast/timing.patch``, which
+  ``make fast-src`` applies in ``build/fast/src``. Its hunks, one concern each:
+  the design description's core clock (0.8 ns) and functional SDC; in the
+  chain unit, ``chain_in_valid`` selecting last into ``read_pointer`` and
+  ``gap_count``, whose next values are formed for either of its values, and
+  the reset joining it once ahead of the select's buffer tree instead of
+  following the multiplexer in every chain register bit; in each eye tile,
+  the forward test comparing every queue entry with stage 1's word in
+  parallel, so that ``head`` selects one result instead of the head entry.
+  Every register's next-state function is 1.2's (``make fast-equiv``).
+* Build. The 1.0 scripts build 1.3 from synthesis with 1.2's settings, the
+  1.3 SDC and an 800 ps mapping target, all given as make settings, so that no
+  file of the 1.0, 1.1 or 1.2 builds changes. The views are written in a
+  folder whose ``constraints`` are the 1.3 ones, since the views script reads
+  the functional SDC from its working folder.
+* Sign-off. ``signoff/amorgos_fme_fast.toml`` takes the locked 1.3 limits, the
+  shared settings of ``signoff/amorgos_fme.common.toml``, the 1.3 functional
+  SDC, and a ``[frozen]`` table on the 1.1 routed database keeping ports,
+  pins, pin order and outline. The own checks run at 800 ps, and the chain hop
+  is also timed with the receiving copy's clock 80 ps earlier (setup, SS) and
+  80 ps later (hold, FF).
+
 Verification
 ------------
 
