@@ -77,6 +77,26 @@ its figures come from the release run r20, a fresh clone of commit
   Liberty power, so the figure is an estimate. The 1.2 figure over the whole
   workload run, which is mostly configuration and read-back, was not taken.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block of the 1.25 GHz part: the 1.2 function at a core clock
+of 800 ps (specification, Release 1.3, 1.25 GHz speed grade). Release 1.2 stays
+the 1.125 GHz part. `make fast-views` writes the 1.3 layout and views to
+``build/fast`` and ``build/fast/views``. For the chip:
+
+* The outline, pin shapes, pin order and keep-out are 1.1's, read from the 1.1
+  routed database and held by sign-off's ``frozen`` check, so either part fits
+  the same floorplan. The 1.3 LEF is compared with the 1.1 LEF, and a difference
+  fails the release.
+* The port budgets are 1.2's in picoseconds (400 ps for ``rec_*`` and
+  ``out_*``, 445 ps for ``chain_in_*``, 490 ps for ``chain_out_*``, 2.0 ns for
+  ``apb_*``), since the chip keeps its part of each port path.
+* The block bounds its reset wires to 400 ps from the pin (450 ps in 1.2).
+* The netlist, scan chains, parasitics, Liberty views, SDC and GDS are new, and
+  the views are timed at 800 ps.
+* @FAST_FIGURES@
+
 Hand-off views
 --------------
 

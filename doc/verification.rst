@@ -333,6 +333,42 @@ structure of this logic. The same holds for the image-freeze ECO, whose ``rtl``
 check compares the ECO netlist with the patched RTL and leaves the same kind of
 points to the random runs.
 
+Release 1.3 at 800 ps
+---------------------
+
+The 1.3 design description gives ``clk`` as 0.8 ns, so sign-off runs the
+locked bench, the gate simulations, coverage and mutants at 800 ps. The bench
+is 1.1's and is not changed for the new period.
+
+* Bench. On the 1.2 RTL and on the 1.3 RTL at 800 ps, 11 of the 12 runs pass,
+  with 316 cycles of latency in every run and ten UIs a cycle. The eye run
+  fails on one check of the bench itself: it sweeps ``EYE_FREEZE`` over six
+  fixed core-cycle offsets from a burst (-13 to -8), which at 888.9 ps place
+  the freeze inside some bursts. At 800 ps the APB write of ``CTRL`` spans more
+  core cycles, and in all 18 attempts the freeze takes effect before the first
+  UI of the burst or after the last ('0 of 15 entered' or '15 of 15 entered'),
+  so 'fell inside a burst' counts 0 and the run fails. The run reports no other
+  error, so every image, drop and register check of the freeze passes. The
+  item is open in ``signoff/pending``, and the bench stays as it is.
+* Equivalence. The chain unit and the eye tile of the 1.3 RTL are proven equal
+  to the 1.2 RTL, register by register, with the clock gate as a black box
+  (``make fast-equiv``: 467 and 1,129 points). A copy whose held gap count
+  stops counting down fails the proof (``make fast-equiv-fails``).
+* Clock-gate proofs. ``make fast-proofs`` runs the proofs of the 1.2 gates and
+  new proofs of the five gates of 1.0 on the 1.3 RTL, 113 cases in all. The
+  solver's gated copy must give the free copy's ``kes_done``, Lambda, evaluator
+  and ``L`` in the ``kes_done`` cycle and hold them until the next load; the
+  eye's gated copy must give the free copy's outputs and SRAM accesses in every
+  cycle. The copies differ only in ``scan_en``, which in these units reaches
+  nothing but the gates' test enables. Eighteen wrong-enable copies each fail
+  with a trace from reset. These proofs rest on Yices k-induction alone, since
+  abc PDR did not converge on them in 15 to 20 minutes; none of their checkers
+  holds a sum wider than 17 bits. Their traces fix the syndrome vector (solver)
+  and each UI's bin and the read data (eye) to keep each step short. The solver
+  proof cannot see the reset term of its enable, since every register behind
+  that gate reloads on ``synd_valid``.
+* Unit benches. The unit benches of the 1.3 copy pass (``make fast-unit``).
+
 What the bench does not check
 -----------------------------
 
