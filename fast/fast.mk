@@ -163,7 +163,8 @@ fast-units: fast-flow
 # EQUIVALENCE WITH 1.2
 # The units whose timing changes leave every register's next-state function
 # alone are proven equal to the 1.2 RTL, and a copy whose held gap count stops
-# counting down must fail.
+# counting down must fail. The copy is made here rather than kept under tests/,
+# since every file there is an input of the 1.1 and 1.2 source copies.
 FAST_EQUIVALENT := fme_chain fme_eye_tile
 
 fast-equiv: $(FAST_DESIGN)
@@ -173,7 +174,9 @@ fast-equiv-fails: $(FAST_DESIGN)
 	rm -rf $(FAST_BUILD)/equiv_case
 	mkdir -p $(FAST_BUILD)/equiv_case
 	cp -a $(FAST_SRC)/rtl $(FAST_BUILD)/equiv_case/rtl
-	patch -d $(FAST_BUILD)/equiv_case -p1 --quiet < tests/cases/fast/chain_gap_held.patch
+	sed -i 's/assign gap_count_held = gap_count_down /assign gap_count_held = gap_count /' \
+	  $(FAST_BUILD)/equiv_case/rtl/fme_chain.sv
+	grep -q 'assign gap_count_held = gap_count &' $(FAST_BUILD)/equiv_case/rtl/fme_chain.sv
 	if fast/equivalence.sh $(POWER_SRC)/rtl $(FAST_BUILD)/equiv_case/rtl $(FAST_BUILD)/equiv_case/work fme_chain; then \
 	  echo "fast-equiv-fails: the wrong gap count passed"; exit 1; fi
 include fast/proofs/proofs.mk

@@ -1,4 +1,4 @@
-include = ["signoff/amorgos_fme_fast.limits.toml", "signoff/amorgos_fme.common.toml"]
+include = ["signoff/amorgos_fme_fast.limits.toml", "signoff/amorgos_fme_fast.setup.toml"]
 design = "$source/design.json"
 
 # Release 1.3: the release 1.2 RTL with the timing patch, built again from
@@ -6,14 +6,6 @@ design = "$source/design.json"
 [vars]
 source = "build/fast"
 layout = "build/fast"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fast/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "$layout/1_synth.v"

@@ -1,3 +1,12 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # PORTS BEYOND THE SPECIFICATION'S
 # Clocks and resets need only their driver, since the resets are asynchronous
 # and bounded by set_max_delay. Scan ports in the functional mode take the core
