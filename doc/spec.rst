@@ -814,10 +814,10 @@ stays the 1.125 GHz part.
   file of the 1.0, 1.1 or 1.2 builds changes. The views are written in a
   folder whose ``constraints`` are the 1.3 ones, since the views script reads
   the functional SDC from its working folder.
-* Sign-off. ``signoff/amorgos_fme_fast.toml`` takes the locked 1.3 limits, the
-  shared settings of ``signoff/amorgos_fme.common.toml``, the 1.3 functional
-  SDC, and a ``[frozen]`` table on the 1.1 routed database keeping ports,
-  pins, pin order and outline. The own checks run at 800 ps, and the chain hop
+* Sign-off. ``signoff/amorgos_fme_fast.toml`` takes the locked 1.3 limits, its
+  own setup file (1.2's shared settings with the 1.3 functional SDC), and a
+  ``[frozen]`` table on the 1.1 routed database keeping ports, pins, pin order
+  and outline. The own checks run at 800 ps, and the chain hop
   is also timed with the receiving copy's clock 80 ps earlier (setup, SS) and
   80 ps later (hold, FF).
 
