@@ -95,7 +95,12 @@ the 1.125 GHz part. `make fast-views` writes the 1.3 layout and views to
 * The block bounds its reset wires to 400 ps from the pin (450 ps in 1.2).
 * The netlist, scan chains, parasitics, Liberty views, SDC and GDS are new, and
   the views are timed at 800 ps.
-* @FAST_FIGURES@
+* The 1.3 views, their agreement with the block, the skew budget between
+  copies at 800 ps and the power per instance at 1.25 GHz come from the final
+  1.3 layout, which run r21 did not reach; until they are given here, a chip
+  of the 1.25 GHz part cannot be timed from views. The hop check of 1.3 also
+  times the receiving copy's clock 80 ps earlier (setup, SS) and 80 ps later
+  (hold, FF), the specification's skew between copies.
 
 Hand-off views
 --------------

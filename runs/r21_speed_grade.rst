@@ -3,7 +3,7 @@ Release 1.3, 1.25 GHz speed grade: profile, measures and first layout
 
 Release 1.3 is the 1.2 function at a core clock of 800 ps in the 1.1 outline
 and pins. This run record covers the working build of the scripts of commit
-``@COMMIT@``: the timing profile of the routed 1.2 layout under the 1.3
+``c716480``: the timing profile of the routed 1.2 layout under the 1.3
 constraints, the measures taken from it, the placement trials that judged
 them, and the first routed 1.3 layout. Every stage ran with ``THREADS=8``
 unless a trial says otherwise. The machine was new, so 1.0, 1.1 and 1.2 were
@@ -212,9 +212,84 @@ floorplan also loses its flops, since scan replacement makes them anew.
 First routed 1.3 layout
 -----------------------
 
-@ROUTED@
+``make fast-views THREADS=8`` built 1.3 from its synthesis (65,714 cells
+with buffers) through the tree and the route; the detailed route ended with 0
+violations, and the design area was 15,423 um2 (56%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - TNS
+     - failing
+     - hold at FF
+   * - clock tree (flow)
+     - -7.0 ps
+     - -19.5 ps
+     -
+     - +9.6 ps
+   * - global route, after its repair (flow)
+     - +6.5 ps
+     - 0
+     - 0
+     - +10.2 ps
+   * - detailed route (flow's extraction, the routed ECO's first report)
+     - -14.7 ps
+     -
+     -
+     - +3.8 ps
+   * - detailed route (profile with the flow's extraction)
+     - -13.2 ps
+     - -101.3 ps
+     - 18, all from ``chain_in_valid``
+     -
+
+The profile of the routed 1.3 layout (``build/fast/profile_5_2_route``) has
+every other unit at +3.5 ps or better: the mask unit +3.5 ps, the eye unit
++5.3 ps (an SRAM input), the solver +25.1 ps. Against the 1.2 profile the eye
+queue, forward and SRAM-address paths, the mask hit counters and hexagon tests
+and the gate enables all close; what remains is the chain register, clocked
+at 198.2 ps against the mean of about 253 ps that its 445 ps input delay
+counts from. Its worst path now ends in an ``AO32`` with no gate after it
+(cells 177.6 ps, wires 88.1 ps).
+
+The tree's spread at SS is 223.2 to 287.0 ps (63.8 ps) over the 6,338
+register and SRAM sinks after the route's repairs, against 66.4 ps after the
+tree (1.2: 66.9 ps in the own check).
+
+The routed ECO (``flow/eco.tcl``) repaired setup with one pin swap on the
+chain select (-14.7 ps to +0.9 ps by its estimate) and hold with 13 buffers
+(+8.0 ps), and then its detailed route stopped after about eight minutes with
+DRT-1231: a scan-enable pin of an untouched Chien register
+(``u_chien.g_locator[10].term[3]``, pin ``SE``) had no access point. So no
+final database, views or sign-off of 1.3 exist from this run.
+
+The unit picture of the routed 1.3 block is ``runs/r21_units.png``: the
+chain unit (cyan) sits at the east edge beside ``chain_out_*``, the solver
+(red) fills the south strip on both sides of the keep-out, the Chien search
+(green) the middle of the band above it, and the mask and eye units the
+middle column under the north pins.
 
 What failed or went unchecked
 -----------------------------
 
-@OPEN@
+* The routed ECO's detailed route stopped with DRT-1231 on a pin it had not
+  touched, so the 1.3 layout has no final database, GDS, views, sign-off run
+  or own checks yet. The routed ECO script is an input of the released builds
+  and stays as it is; 1.3 needs a routed ECO of its own that destroys the
+  wires of such a pin's net and routes again.
+* With the ECO's estimate of +0.9 ps, the chain register's input paths would
+  leave almost no margin. The chain register is clocked about 55 ps before the
+  mean arrival; the clock-tree measure (balancing the register tree and
+  bringing the chain register to the mean) was not taken in this layout, and
+  the fence of trial t5 could not be legalized.
+* R-8: the routed ECO of 1.2 and 1.3 judges slew on the global route's wire
+  estimate. The worst net of 1.2 reads 281.5 ps there and 319.6 ps extracted.
+  The 1.3 figure needs the final layout.
+* The locked bench's eye run fails at 800 ps on its own sweep (verification
+  notes, Release 1.3 at 800 ps) and is open in ``signoff/pending``.
+* The release run, the record rows of ``amorgos_fme_fast``, the views against
+  the block, the hop check with 80 ps of skew, power in the 700 to 3,800 ns
+  window and the SLVT share and hold-buffer count of the final layout were not
+  run.

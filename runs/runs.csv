@@ -23,3 +23,4 @@ r17_image_freeze_eco,sign-off,+13.4,0,+7.8,0,0,15090,66414,"image-freeze ECO on 
 r18_release,sign-off,+13.4,0,+7.8,0,0,15090,66414,"release 1.1: make signoff from a fresh clone of 53b9287, 179 min: 1.0 rebuilt byte for byte as r16 and SIGNOFF PASS (29 checks), the ECO byte for byte as r17 and SIGNOFF PASS (30 checks); every own check passes on both"
 r19_power_recovery,sign-off,+15.1,0,+5.5,0,0,15164,66943,"release 1.2 in the working build (scripts of 4365f08): first route of the gated RTL with sized leaves; sign-off 28 passed, electrical failed (3 pins of one net 0.5 ps over 320 ps at FF) and record had no row; power 40.6 mW in the replay window against 47.7 mW for 1.0"
 r20_release_1_2,sign-off,+15.6,0,+6.0,0,0,15061,66947,"release 1.2: make signoff THREADS=8 from a fresh clone of 2ebcc96, 282 min: 1.0 and 1.1 databases byte for byte as r18, 1.2 as the working build of r19 after the port buffers; SIGNOFF PASS (30 checks, lock and record included), every own check passes; power 40.6 mW in the replay window (1.0: 47.7); area here is cells and macros from sign-off placement"
+r21_speed_grade,detailed route,-13.2,-101.3,+3.8,0,0,15423,65714,"release 1.3 in the working build (scripts of c716480): 1.2 profile at 800 ps 333 failing (-73.3 ps); 1.3 routed clean with 18 chain-input endpoints short (profile with the flow extraction), every other path met; routed ECO stopped with DRT-1231 on an untouched SE pin; area is the flow design area, cells at synthesis with buffers"

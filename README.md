@@ -11,19 +11,39 @@ changed in four SRAM tiles, which software can freeze to read one consistent
 copy, and passes one 64-bit summary record per codeword along a chain of
 abutted instances. Configuration is over APB.
 
-![routed block](runs/r20_routed.png)
+![1.3 block by unit](runs/r21_units.png)
 
-The picture is the routed 1.2 block (release run r20) with the signal wires of
-M2 to M5: the record SRAMs on the north-west, the eye tiles on the north-east,
-and the monitor keep-out as the dark square low on the vertical midline. The
-routed 1.0 block is `runs/r16_routed.png`, and the 89 cells that the image
-freeze of release 1.1 adds to it are shown in `runs/r17_eco_changed.png`.
+The picture is the routed 1.3 block (run r21, before its routed ECO) with the
+cells coloured by unit, the seven SRAMs (record SRAMs on the north-west, eye
+tiles on the north-east), the monitor keep-out low on the vertical midline and
+the pin groups, without wires. The routed 1.2 block with its M2 to M5 wires is
+`runs/r20_routed.png`, the routed 1.0 block `runs/r16_routed.png`, and the 89
+cells that the image freeze of release 1.1 adds to it are shown in
+`runs/r17_eco_changed.png`.
 
-**Status: release 1.2, power recovery, is the signed-off release.** Release
-1.2 is the 1.1 function, cycle for cycle at every port and register read, at
-lower power in replay: sign-off's power from 700 to 4,200 ns of the workload
-run is 40.6 mW, against 47.7 mW for 1.0 and 1.1 and the target of at most
-44.0 mW. Its RTL is the 1.1 RTL with the clock-gating patch
+**Status: release 1.2, power recovery, is the signed-off release; release
+1.3, the 1.25 GHz speed grade, is built but not yet released.** The chip is
+offered in two parts that share one floorplan: release 1.2 is the 1.125 GHz
+part (888.9 ps) and release 1.3 the 1.25 GHz part (800 ps), with the same
+function, latency, pins and outline.
+
+Release 1.3 is the 1.2 RTL with a timing patch (`fast/timing.patch`), built
+again from synthesis by the 1.0 scripts with 1.2's settings and the 800 ps
+constraints of `constraints/fast`, given as make settings, so that no file of
+the 1.0, 1.1 or 1.2 builds changes. `make signoff` now signs off 1.3 (`make
+fast-signoff`), and `make signoff-1.2` keeps 1.2. In the working build (run r21) the 1.3 layout routed clean with 18 endpoints
+0 to 13.2 ps short at SS, all on the chain register's input from
+`chain_in_valid`, and every other path met; the routed ECO then stopped on a
+router error (DRT-1231) before the final database, so 1.3 has no final
+layout, views or sign-off run yet. The profile
+of the routed 1.2 layout at 800 ps, the measures taken from it and the 1.3
+layout are recorded in `runs/r21_speed_grade.rst`. The release run of 1.3,
+`make signoff` in a fresh clone at the start of a session, has not been made.
+
+Release 1.2 is the 1.1 function, cycle for cycle at every port and register
+read, at lower power in replay: sign-off's power from 700 to 4,200 ns of the
+workload run is 40.6 mW, against 47.7 mW for 1.0 and 1.1 and the target of at
+most 44.0 mW. Its RTL is the 1.1 RTL with the clock-gating patch
 `power/clock_gating.patch` (nine more clock gates over banks that hold in
 replay, and the chain register's reset moved ahead of its multiplexer). It is
 built again from synthesis by the 1.0 scripts, with settings whose defaults
@@ -33,12 +53,10 @@ by its launching registers, and its routed ECO also repairs slew and
 capacitance and buffers at its pin an input whose nearest cell is over 25 um
 away. The release run r20 was `make signoff THREADS=8` in a fresh clone of
 commit `2ebcc96` beside the locked limits, from an empty build folder. It
-rebuilt the final databases of 1.0 and 1.1 byte for byte as in run r18 (it
-does not sign them off again; `make signoff-1.0` and `make signoff-1.1` do),
+rebuilt the final databases of 1.0 and 1.1 byte for byte as in run r18,
 built 1.2, and gave SIGNOFF PASS (30 checks, lock included) with every own
-check passed on the 1.2 layout, in 282 minutes on eight threads. Later
-commits change only documents and run records. `signoff/pending` is empty.
-The integration notes (`doc/integration.rst`, Release 1.2) say which views
+check passed on the 1.2 layout, in 282 minutes on eight threads. The
+integration notes (`doc/integration.rst`, Release 1.2) say which views
 changed (the LEF did not), the new scan chains and the power per instance for
 the chip's budget.
 
@@ -102,10 +120,19 @@ Open, and listed in the verification and integration notes:
 * 1.2: hold buffers rose from 3,717 to 3,925 in all, since the gated banks sit
   up to 32 ps from the tree's mean; those before SRAM inputs fell from 1,326 to
   1,078. Skew is 66.9 ps at SS and 62.7 ps at FF against 80 ps.
-* 1.2: the worst data slew at FF is 319.7 ps against the 320 ps limit.
-* 1.2: the five clock gates of 1.0 have no SBY proof and rest, as in 1.0, on
-  the bench and sign-off's checks; an enable held on more than it needs costs
-  only power, which no bench sees.
+* 1.2: the worst data slew at FF is 319.7 ps against the 320 ps limit. The
+  cause is found: the routed ECO judges slew on the global route's wire
+  estimate (281.5 ps for that net, under the 288 ps its margin allows), not on
+  the extraction (319.6 ps) (design review, R-8).
+* The five clock gates of 1.0 now have enable proofs with wrong-enable copies
+  that fail (`make fast-proofs`, on the 1.2 and 1.3 RTL); they rest on Yices
+  induction alone, since abc PDR did not converge on them.
+* 1.3: the routed ECO stopped with DRT-1231 on an untouched pin, so the 1.3
+  layout has no final database, views or sign-off yet; its chain register's
+  inputs were 13.2 ps short before the ECO, with the register clocked about
+  55 ps before the tree's mean; the locked bench's eye run fails its own
+  freeze sweep at 800 ps and is open in `signoff/pending`; the release run of
+  1.3 has not been made (run r21).
 * The chip was not timed flat. The hop check takes the clock as reaching
   neighbouring copies together, and the chip must hold the skew to the stated
   budget.
@@ -114,40 +141,41 @@ Open, and listed in the verification and integration notes:
 
 ## Targets and results
 
-Release 1.0 figures come from its release run r16 and release 1.1 figures from
+Release 1.3 figures come from the working build of run r21 and are not
+release figures. Release 1.0 figures come from its release run r16 and release 1.1 figures from
 the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
 31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). The replay
 power of 1.0 and 1.1 was measured on those layouts with the 1.2 limits. Release
 1.2 figures come from its release run r20 (commit `2ebcc96`). Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | from |
-|---|---|---|---|---|---|
-| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | sign-off `power` with the 1.2 limits |
-| power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | not taken | sign-off `power` with the 1.0 limits |
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.6 ps | sign-off `slack`, func and shift, extracted |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +6.0 ps | sign-off `slack` |
-| throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | bench workload run |
-| latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | bench |
-| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | 27,975 um2, the 1.1 outline and pins (`frozen`) | sign-off `goals`, `frozen` |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,947 final | synthesis, `make checks` |
-| ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | | sign-off `frozen`, `goals` |
-| 1.0 cells kept in place | none moved | | none moved, removed or resized | | sign-off `frozen` |
-| SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | `make checks` |
-| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | `make checks` |
-| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.7 ps FF | `make checks` |
-| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | sign-off `clocks` |
-| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | 54.6% after routing | flow, sign-off |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | sign-off `ir` |
-| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
-| slew and capacitance | Liberty's and the SDC's limits | met | met | met; worst 319.7 ps at FF against 320 ps | sign-off `electrical` |
-| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation, +7.4 ps at FF | `make checks` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | sign-off `mutants` |
-| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | `make checks` |
-| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | `make checks` |
-| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | from the chain hop |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | `make signoff` |
+| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | 1.3 (r21, working build) | from |
+|---|---|---|---|---|---|---|
+| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | (1.3 window 700 to 3,800 ns, at most 48.88 mW: not yet run) | sign-off `power` with the 1.2 limits |
+| power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | not taken |  | sign-off `power` with the 1.0 limits |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.6 ps | 800 ps: -13.2 ps on 18 chain inputs after detailed route, every other path met; no final layout | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +6.0 ps | +3.8 ps after detailed route (flow) | sign-off `slack` |
+| throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | 10.0 (bench at 800 ps) | bench workload run |
+| latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | 316 in every run (bench at 800 ps) | bench |
+| die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | 27,975 um2, the 1.1 outline and pins (`frozen`) | the 1.1 outline and pins | sign-off `goals`, `frozen` |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,947 final | 65,714 with buffers at synthesis | synthesis, `make checks` |
+| ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | |  | sign-off `frozen`, `goals` |
+| 1.0 cells kept in place | none moved | | none moved, removed or resized | |  | sign-off `frozen` |
+| SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | not yet | `make checks` |
+| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | not yet (flow: 223.2 to 287.0 ps at SS) | `make checks` |
+| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.7 ps FF | not yet (flow: 63.8 ps spread at SS) | `make checks` |
+| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | not yet | sign-off `clocks` |
+| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | 54.6% after routing | 56% after routing | flow, sign-off |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | not yet | sign-off `ir` |
+| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | detailed route 0 violations; decks not yet run | sign-off `drc`, `lvs` |
+| slew and capacitance | Liberty's and the SDC's limits | met | met | met; worst 319.7 ps at FF against 320 ps | not yet | sign-off `electrical` |
+| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation, +7.4 ps at FF | not yet | `make checks` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | not yet | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | not yet | sign-off `mutants` |
+| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | not yet | `make checks` |
+| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | not yet (also with the receiving copy 80 ps off) | `make checks` |
+| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | not yet | from the chain hop |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | bench open at 800 ps (eye run); no final layout | `make signoff` |
 
 ## Layout of the repository
 
@@ -158,12 +186,13 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | `model/` | the bit-accurate reference model, its tests, and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py`, and bad inputs for the own checks |
 | `tests/unit/` | unit benches of the decoder, datapath, control and counter units (`make unit`) |
-| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's `flow.sdc` |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's `flow.sdc`; the 800 ps ones of 1.3 in `constraints/fast` |
 | `flow/` | ORFS settings for synthesis, and the project's Tcl stages after it |
 | `scripts/` | the project's own checks and CI |
 | `eco/` | the image-freeze ECO: its patch, the ECO script, the equivalence reference and their make targets |
 | `power/` | release 1.2: the clock-gating patch, the start floorplan, the enable proofs, the tree-stage power estimate and their make targets |
-| `signoff/` | the sign-off configurations of 1.0, of the ECO and of 1.2, and the locked limits |
+| `fast/` | release 1.3: the timing patch, its make targets, the equivalence proof with 1.2, the proofs of the 1.0 gates and the input-file list against a release commit |
+| `signoff/` | the sign-off configurations of 1.0, of the ECO, of 1.2 and of 1.3, the locked limits, and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
 
@@ -184,21 +213,29 @@ signoff/amorgos_fme_eco.toml --only lock,design,bench` on the patched copy and
 the 1.0 bench on the patched RTL, 1.2's `signoff run
 signoff/amorgos_fme_power.toml --only lock,design,bench` on the gated copy, the
 proofs of every new clock gate's enable with their wrong-enable cases (`make
-power-proofs`, which needs `sby`), the power breakdown script's bad inputs, the flow through global placement with its
+power-proofs`, which needs `sby`), the power breakdown script's bad inputs,
+1.3's `signoff run signoff/amorgos_fme_fast.toml --only lock,design,bench` on
+the timing copy at 800 ps (the eye run open), the proof that the units the
+timing patch changes equal 1.2's and its failing copy (`make fast-equiv`,
+`make fast-equiv-fails`), the proofs of every 1.0 and 1.2 clock gate on the 1.3
+RTL (`make fast-proofs`, in the background), the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
 check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
-benches of 1.0, of the patched copy and of the gated copy (`make unit`, `make
-eco-unit`, `make power-unit`), and closes with a passed/failed count. From a
+benches of 1.0, of the patched copy, of the gated copy and of the timing copy
+(`make unit`, `make eco-unit`, `make power-unit`, `make fast-unit`), and closes
+with a passed/failed count. From a
 fresh clone it passed 17 of 17 steps in 35 minutes with a route of 1.2 on eight
 threads beside it.
 
-`make signoff` now signs off release 1.2 (`make power-signoff`): it builds 1.0
-and the ECO to the 1.1 database, which gives 1.2 its outline, pins and frozen
-start, builds 1.2 from synthesis to GDS and views, runs the whole sign-off of
-`signoff/amorgos_fme_power.toml` and then the own checks on the 1.2 layout.
+`make signoff` now signs off release 1.3 (`make fast-signoff`): it builds 1.0
+and the ECO to the 1.1 database, which gives 1.3 its outline, pins and frozen
+start, builds 1.3 from synthesis to GDS and views, runs the whole sign-off of
+`signoff/amorgos_fme_fast.toml` and then the own checks on the 1.3 layout at
+800 ps. `make signoff-1.2` (`make power-signoff`) does the same for 1.2,
 `make signoff-1.0` and `make signoff-1.1` sign off the earlier releases, and
-`make signoff-all` runs all three. `make signoff` took 282 minutes on eight
+`make signoff-all` runs all four. `make fast-profile-1.2` and `make
+fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts. `make signoff` took 282 minutes on eight
 threads in the release run r20 (in release 1.1 it was 1.0 and the ECO, 179
 minutes in run r18). The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
