@@ -278,7 +278,12 @@ What failed or went unchecked
   touched, so the 1.3 layout has no final database, GDS, views, sign-off run
   or own checks yet. The routed ECO script is an input of the released builds
   and stays as it is; 1.3 needs a routed ECO of its own that destroys the
-  wires of such a pin's net and routes again.
+  wires of such a pin's net and routes again. A scratch trial that wrapped the
+  ECO's ``detailed_route`` to do so in the same session stopped at the same
+  pin (6 minutes 50 seconds in) and could not take the pin's name from the
+  error, which carries only the message number; the next form reads the
+  pin from the routed database's access points or runs the route again in a
+  session of its own.
 * With the ECO's estimate of +0.9 ps, the chain register's input paths would
   leave almost no margin. The chain register is clocked about 55 ps before the
   mean arrival; the clock-tree measure (balancing the register tree and
