@@ -86,7 +86,7 @@ function checks on the same ECO database (run r17). The ECO has its own sign-off
 (`signoff/amorgos_fme_eco.toml`) with the same locked limits, a `[frozen]`
 table on the 1.0 database and its own goals: no 1.0 cell moved, and cells and
 rerouted nets within twice the patch's estimate (89 and 207). The ECO added 89
-cells, moved none and rerouted 242 nets. `signoff/pending` is empty. The
+cells, moved none and rerouted 242 nets. `signoff/pending` was empty for it. The
 integration notes (`doc/integration.rst`) are the hand-off note: the views and
 which of them the ECO changed, the software sequence of the freeze, the
 abutment and clock skew budgets, the estimates and what was not checked.
