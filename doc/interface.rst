@@ -158,9 +158,12 @@ Ports
 
 The core reset reaches the logic through a synchronizer with two plain stages,
 so ``out_*`` and ``chain_out_*`` are 0 from the third ``clk`` edge after
-``rst_n`` falls until it is released. After release every ``out_*`` port stays 0
-until the first beat sampled after the reset leaves, 316 cycles later, and
-``chain_out_*`` passes upstream records as soon as the core reset ends.
+``rst_n`` falls until it is released. The reset acts at every ``clk`` edge up to
+the fourth after ``rst_n`` rises (the fifth when the rise meets an edge), and the
+first beat sampled after the reset is the one at the next edge. After release
+every ``out_*`` port stays 0 until the first beat sampled after the reset leaves,
+316 cycles later, and ``chain_out_*`` passes upstream records as soon as the core
+reset ends.
 
 APB transfers
 -------------
@@ -169,9 +172,9 @@ The slave follows the APB protocol with wait states. A transfer has a setup cycl
 (``apb_sel`` = 1, ``apb_enable`` = 0) and then access cycles until ``apb_ready``
 is 1. ``apb_ready`` is 1 only in the access cycle that completes a transfer, and
 ``apb_rdata`` and ``apb_slverr`` are valid only in that cycle; all three are 0 in
-every other cycle. A transfer takes about three ``clk`` and three ``pclk``
-cycles for the request, the access and the acknowledge, plus the time an image
-read waits for its tile.
+every other cycle. A register transfer completes in its fourth access cycle, or
+its fifth when its setup cycle follows the previous completion at once, unless a
+reset acts during it. An image read adds the time it waits for its tile.
 
 * While the core is in reset, as seen through the front end's synchronizer, a
   transfer completes in its first access cycle with ``apb_slverr`` = 1 and
@@ -348,7 +351,7 @@ Where requests meet
      - the APB read takes the next free read slot; the drain waits
    * - image tile port
      - drain update and sweep
-     - the sweep starts only with no read-modify-write in flight and holds the port for 256 cycles; the queues keep filling and drain afterwards into the cleared image
+     - the sweep starts only with no read-modify-write in flight and holds the port for 256 cycles; the queues keep filling and drain afterwards into the cleared image. No update issues while ``EYE_CLEAR_BUSY`` is 1, so the sweep starts at most three cycles after ``EYE_CLEAR_BUSY`` rises
    * - image tile port
      - APB read and sweep
      - the read waits for the sweep to end and returns the cleared or later count
@@ -367,6 +370,9 @@ Where requests meet
    * - chain register
      - upstream record and local record
      - the upstream record wins; the local one waits in the queue
+   * - local record queue
+     - a record arriving while four wait, and a local insert in the same cycle
+     - the arriving record is dropped and counted in ``CHAIN_DROPS``
    * - working settings
      - APB write to staging and the apply copy in one cycle
      - the copy takes the staging value from before the write

@@ -64,9 +64,11 @@ bench checks that the count lies in that range.
   checks that the counts of tile ``q`` plus ``EYE_DROPS_q`` equal the changed
   UIs sent to that tile (given in the meta file).
 * ``CHAIN_DROPS``. The local queue of four inserts at most once in 34 cycles,
-  with either order of insert and arrival. With ``chain_in_valid`` held at 1
-  the count is exact, since the first four records wait and every later one is
-  dropped.
+  with either order of insert and arrival. The interface description fixes the
+  order (a record arriving while four wait is dropped even when a local insert
+  takes place in the same cycle), and the range holds that order's count. With
+  ``chain_in_valid`` held at 1 the count is exact, since the first four records
+  wait and every later one is dropped.
 
 Running it
 ----------

@@ -115,6 +115,9 @@ The outcome of a decoded codeword is decided by ``L``:
 * ``L > 15``: the codeword is uncorrectable, known before its first beat leaves.
   None of its symbols is changed.
 * Otherwise each root's symbol is XORed with its error value as the beat leaves.
+  Where the denominator is zero (a repeated root), the error value is 0 and the
+  symbol is left. Such a codeword has fewer distinct roots than ``L`` and is
+  uncorrectable.
   When the search has passed position 0, the codeword is uncorrectable if the
   number of roots among positions 0 to 543 differs from ``L``. Its symbols have
   then been changed already, and ``out_uncorrectable`` on the last beat tells the
@@ -228,6 +231,8 @@ codeword is committed:
    uncorrectable:  count_e += W_uncorrectable * (T_clean + T_corrected)
    otherwise:      count_e += W_clean * T_clean + W_corrected * T_corrected
 
+The counter takes the increment at the third ``clk`` edge after the last beat
+first drives ``out_cw_end``.
 ``count_e`` is a 48-bit counter that wraps. The weights are 4 bits each. Commits
 are pipelined at one a cycle, since a marker stuck at 1 ends a codeword in
 every cycle. ``COMMAND.COUNTER_CLEAR`` and a commit in the same cycle leave the
@@ -338,7 +343,9 @@ last beat leaves:
    * - 11:0
      - hits on eye 0
 
-Records wait in a local queue of four. A record that finds the queue full is
+Records wait in a local queue of four. A record enters the local queue at the
+``clk`` edge after its last beat first drives ``out_*``, and can drive
+``chain_out_*`` from the edge after that. A record that finds the queue full is
 dropped and counted in ``CHAIN_DROPS``, so the gap in sequence numbers shows it.
 Records are never merged.
 
@@ -413,9 +420,11 @@ A reset of one domain alone:
   After release the core ignores the request until it has seen it low.
 * ``presetn`` alone: the front end drops the request. The core raises no
   acknowledge for a request that fell before it was served. A write that the core
-  had already performed stays done. After release the front end waits for the
-  acknowledge to be low before its first request, so a stale acknowledge never
-  completes a new transfer.
+  had already performed stays done. An image read that the reset cut is still
+  finished by the core, without an acknowledge, before it serves the next
+  request, which can therefore wait for the rest of a sweep. After release the
+  front end waits for the acknowledge to be low before its first request, so a
+  stale acknowledge never completes a new transfer.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``apb_ready`` is 0 while ``presetn`` is in effect, and beats are unframed while
