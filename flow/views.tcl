@@ -7,11 +7,184 @@ set views $build/views
 set scratch $build/views_scratch
 set func_sdc constraints/func.sdc
 
+# ABSTRACT
+# write_abstract_lef -bloat_occupied_layers gives every layer that carries a
+# shape one obstruction over the bounding box of all shapes. The monitor
+# keep-out (the floorplan's MONITOR KEEP-OUT) is cut out of each of them, and
+# inside the box a layer is obstructed only where the block has a shape of its
+# own there: a cell, a signal or supply wire or via, or a pin, each clipped to
+# the box. The keep-out's own routing obstructions are no shapes of the block.
+# Vias and cells count on each of their layers with their whole outline.
+proc keepout_of {block} {
+  global keepout_box
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign $keepout_box dx1 ky1 dx2 ky2
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  return [list [expr {round($middle + $dx1 * $dbu)}] [expr {round([$die yMin] + $ky1 * $dbu)}] \
+    [expr {round($middle + $dx2 * $dbu)}] [expr {round([$die yMin] + $ky2 * $dbu)}]]
+}
+
+# Adds a rectangle on the named layers, clipped to the box, to the dict held in
+# the caller's variable.
+proc add_clipped {shapes_name layers x1 y1 x2 y2 box} {
+  upvar $shapes_name shapes
+  lassign $box kx1 ky1 kx2 ky2
+  set x1 [expr {max($x1, $kx1)}]
+  set y1 [expr {max($y1, $ky1)}]
+  set x2 [expr {min($x2, $kx2)}]
+  set y2 [expr {min($y2, $ky2)}]
+  if {$x1 >= $x2 || $y1 >= $y2} {
+    return
+  }
+  foreach layer $layers {
+    dict lappend shapes $layer [list $x1 $y1 $x2 $y2]
+  }
+}
+
+proc via_layers {via} {
+  set layers {}
+  foreach box [$via getBoxes] {
+    lappend layers [[$box getTechLayer] getName]
+  }
+  return [lsort -unique $layers]
+}
+
+proc shapes_in_keepout {block box} {
+  set shapes [dict create]
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    set layers {}
+    set master [$inst getMaster]
+    foreach obstruction [$master getObstructions] {
+      lappend layers [[$obstruction getTechLayer] getName]
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne "NULL"} {
+            lappend layers [[$geometry getTechLayer] getName]
+          }
+        }
+      }
+    }
+    add_clipped shapes [lsort -unique $layers] [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax] $box
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set layers [via_layers $via]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        add_clipped shapes $layers [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $box
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [via_layers $via]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        add_clipped shapes $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $box
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        add_clipped shapes [list [[$pin_box getTechLayer] getName]] \
+          [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax] $box
+      }
+    }
+  }
+  return $shapes
+}
+
+proc write_abstract {block path scratch_path} {
+  write_abstract_lef -bloat_occupied_layers $scratch_path
+  set dbu [$block getDbUnitsPerMicron]
+  set box [keepout_of $block]
+  lassign $box kx1 ky1 kx2 ky2
+  set inside [shapes_in_keepout $block $box]
+  set um {apply {{dbu value} {format %.3f [expr {double($value) / $dbu}]}}}
+  set channel [open $scratch_path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set out {}
+  set in_obs 0
+  set emitted {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      # A layer with shapes in the box but no obstruction of its own.
+      dict for {layer rects} $inside {
+        if {$layer ni $emitted} {
+          lappend out "    LAYER $layer ;"
+          foreach rect [lsort -unique $rects] {
+            lappend out "     RECT  [join [lmap value $rect {{*}$um $dbu $value}]] ;"
+          }
+        }
+      }
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend out $line
+      if {$layer ni $emitted} {
+        lappend emitted $layer
+        if {[dict exists $inside $layer]} {
+          foreach rect [lsort -unique [dict get $inside $layer]] {
+            lappend out "     RECT  [join [lmap value $rect {{*}$um $dbu $value}]] ;"
+          }
+        }
+      }
+      continue
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      # The rectangle less the box: the parts south, north, west and east of it.
+      foreach part [list [list $x1 $y1 $x2 [expr {min($y2, $ky1)}]] [list $x1 [expr {max($y1, $ky2)}] $x2 $y2] \
+          [list $x1 [expr {max($y1, $ky1)}] [expr {min($x2, $kx1)}] [expr {min($y2, $ky2)}]] \
+          [list [expr {max($x1, $kx2)}] [expr {max($y1, $ky1)}] $x2 [expr {min($y2, $ky2)}]]] {
+        lassign $part px1 py1 px2 py2
+        if {$px1 < $px2 && $py1 < $py2} {
+          lappend out "     RECT  [join [lmap value $part {{*}$um $dbu $value}]] ;"
+        }
+      }
+      continue
+    } elseif {$in_obs && ![regexp {^\s*$} $line]} {
+      error "abstract: unexpected line in OBS: $line"
+    }
+    lappend out $line
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+}
+
 # ABSTRACT AND NETLIST
 # Without a corner this session writes the views that every corner shares.
 if {![info exists ::env(VIEW_CORNER)]} {
   read_db $build/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $views/amorgos_fme.lef
+  write_abstract [ord::get_db_block] $views/amorgos_fme.lef $scratch/amorgos_fme_bloated.lef
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -36,9 +36,11 @@ HOP_SKEW ?= 0
 # this empty.
 VIEWS_EARLY ?= _early
 
-.PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop test-checks
+.PHONY: checks check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop \
+	check-keepout check-abstract test-checks test-check-keepout
 
-checks: check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop
+checks: check-slvt check-four-state check-scan-shift check-shift-timing check-clock-tree check-views check-hop \
+	check-keepout check-abstract
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
@@ -112,6 +114,23 @@ check-hop:
 	done; \
 	exit $$status
 
+# MONITOR KEEP-OUT
+# The final database has no cell and no M1 to M4 shape in the box, and the
+# abstract written from it leaves the box open on those layers.
+KEEPOUT_DB ?= $(VIEWS_DB)
+KEEPOUT_LEF ?= $(VIEWS_DIR)/amorgos_fme.lef
+
+check-keepout:
+	@mkdir -p $(CHECKS_BUILD)
+	@log=$(CHECKS_BUILD)/keepout.log; status=0; \
+	KEEPOUT_DB=$(KEEPOUT_DB) $(CHECK_OPENROAD) -python scripts/check_keepout.py >$$log 2>&1 || status=1; \
+	grep -E '^(FAIL|CHECK KEEPOUT|PASS (keep-out cells|routed))' $$log || true; \
+	grep -q '^CHECK KEEPOUT PASS' $$log || status=1; \
+	exit $$status
+
+check-abstract:
+	python3 scripts/check_abstract.py $(KEEPOUT_LEF)
+
 # BAD CASES
 # Every check must fail on its case under tests/cases/checks, and with the
 # figure it exists for, not because it could not run. The placed databases for
@@ -165,4 +184,35 @@ test-checks:
 	fi
 	$(call expect_failure,hop_skew,$(CHECKS_MAKE) check-hop CHECKS_BUILD=$(CHECK_CASES) HOP_CORNERS=ff HOP_SKEW=80 \
 	  VIEWS_DIR=$(CHECK_CASES)/views_fast VIEWS_EARLY=,FAIL chain_hop: ff hold slack -[0-9.]+ ps at .* with east 80 ps later)
+	# The keep-out block: the views script's abstract of the clean block and
+	# the block itself pass; the abstract as -bloat_occupied_layers alone
+	# writes it, and the block with its buffer and a signal wire in the box, fail.
+	mkdir -p $(CHECK_CASES)/keepout_block/views $(CHECK_CASES)/keepout_block/views_scratch
+	CASE_OUT=$(CHECK_CASES)/keepout_block/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) tests/cases/checks/keepout_block.tcl >$(CHECK_CASES)/keepout_block.make.log 2>&1
+	CASE_INTRUDE=1 CASE_OUT=$(CHECK_CASES)/keepout_intruded.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) tests/cases/checks/keepout_block.tcl >$(CHECK_CASES)/keepout_intruded.make.log 2>&1
+	FLOW_BUILD=$(CHECK_CASES)/keepout_block FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) flow/views.tcl >$(CHECK_CASES)/keepout_block.views.log 2>&1
+	CASE_IN=$(CHECK_CASES)/keepout_block/6_final.odb CASE_OUT=$(CHECK_CASES)/abstract_bloated.lef \
+	  $(CHECK_OPENROAD) tests/cases/checks/abstract_bloated.tcl >$(CHECK_CASES)/abstract_bloated.make.log 2>&1
+	sed '/^ *OBS/,/^ *END/{/RECT/d}' $(CHECK_CASES)/keepout_block/views/amorgos_fme.lef >$(CHECK_CASES)/abstract_open.lef
+	$(CHECKS_MAKE) check-abstract KEEPOUT_LEF=$(CHECK_CASES)/keepout_block/views/amorgos_fme.lef
+	$(CHECKS_MAKE) check-keepout CHECKS_BUILD=$(CHECK_CASES)/keepout_good KEEPOUT_DB=$(CHECK_CASES)/keepout_block/6_final.odb
+	$(call expect_failure,abstract_bloated,$(CHECKS_MAKE) check-abstract KEEPOUT_LEF=$(CHECK_CASES)/abstract_bloated.lef,FAIL abstract M1 over the box)
+	$(call expect_failure,abstract_open,$(CHECKS_MAKE) check-abstract KEEPOUT_LEF=$(CHECK_CASES)/abstract_open.lef,FAIL abstract M1 around the box)
+	$(call expect_failure,keepout_intruded,$(CHECKS_MAKE) check-keepout CHECKS_BUILD=$(CHECK_CASES)/keepout_bad \
+	  KEEPOUT_DB=$(CHECK_CASES)/keepout_intruded.odb,FAIL keep-out (cells|M3 shapes))
 	@echo "every check failed on its bad case with its figure"
+
+# A copy of a routed database with one cell and one signal wire moved into the
+# box must fail the keep-out check on both.
+test-check-keepout:
+	@mkdir -p $(CHECK_CASES)
+	CASE_IN=$(KEEPOUT_DB) CASE_OUT=$(CHECK_CASES)/keepout_moved.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) tests/cases/checks/keepout_moved.tcl >$(CHECK_CASES)/keepout_moved.make.log 2>&1
+	$(call expect_failure,keepout_moved,$(CHECKS_MAKE) check-keepout CHECKS_BUILD=$(CHECK_CASES)/keepout_moved \
+	  KEEPOUT_DB=$(CHECK_CASES)/keepout_moved.odb,FAIL keep-out (cells|M[1-4] shapes))
+	@for item in 'keep-out cells' 'keep-out M[1-4] shapes'; do \
+	  grep -q "^FAIL $$item" $(CHECK_CASES)/keepout_moved.log || { echo "keepout_moved: no failure on $$item"; exit 1; }; \
+	done
