@@ -132,6 +132,16 @@ def main(argv):
         verdict(f"abstract {layer} over the box", not inside,
                 f"{len(inside)} rectangles {inside[:3]}")
 
+    # What the block puts over the box, on every layer, for the record.
+    above = {}
+    for section, layer, rect in rects:
+        if overlaps(rect, box):
+            above.setdefault(layer, []).append(rect)
+    for layer in sorted(above):
+        area = sum((min(r[2], box[2]) - max(r[0], box[0])) * (min(r[3], box[3]) - max(r[1], box[1]))
+                   for r in above[layer])
+        print(f"over the box: {layer} {len(above[layer])} rectangles, {area:.3f} um2 (overlaps counted twice)")
+
     # Each routing layer stays obstructed in a ring around the box.
     ring = [(box[0] - RING, box[1] - RING, box[2] + RING, box[1]),
             (box[0] - RING, box[3], box[2] + RING, box[3] + RING),

@@ -205,10 +205,15 @@ test-checks:
 	  KEEPOUT_DB=$(CHECK_CASES)/keepout_intruded.odb,FAIL keep-out (cells|M3 shapes))
 	@echo "every check failed on its bad case with its figure"
 
-# A copy of a routed database with one cell and one signal wire moved into the
-# box must fail the keep-out check on both.
+# On a routed database: a copy with one cell and one signal wire moved into the
+# box must fail the keep-out check on both, and the abstract that
+# -bloat_occupied_layers alone writes must fail the abstract check.
 test-check-keepout:
 	@mkdir -p $(CHECK_CASES)
+	CASE_IN=$(KEEPOUT_DB) CASE_OUT=$(CHECK_CASES)/abstract_bloated_routed.lef \
+	  $(CHECK_OPENROAD) tests/cases/checks/abstract_bloated.tcl >$(CHECK_CASES)/abstract_bloated_routed.make.log 2>&1
+	$(call expect_failure,abstract_bloated_routed,$(CHECKS_MAKE) check-abstract \
+	  KEEPOUT_LEF=$(CHECK_CASES)/abstract_bloated_routed.lef,FAIL abstract M[1-4] over the box)
 	CASE_IN=$(KEEPOUT_DB) CASE_OUT=$(CHECK_CASES)/keepout_moved.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) tests/cases/checks/keepout_moved.tcl >$(CHECK_CASES)/keepout_moved.make.log 2>&1
 	$(call expect_failure,keepout_moved,$(CHECKS_MAKE) check-keepout CHECKS_BUILD=$(CHECK_CASES)/keepout_moved \
