@@ -136,11 +136,13 @@ def main(argv):
     above = {}
     for section, layer, rect in rects:
         if overlaps(rect, box):
-            above.setdefault(layer, []).append(rect)
-    for layer in sorted(above):
+            kind = "obstruction" if section == "OBS" else f"pin {section}"
+            above.setdefault((layer, kind), []).append(rect)
+    for layer, kind in sorted(above):
+        shapes = above[(layer, kind)]
         area = sum((min(r[2], box[2]) - max(r[0], box[0])) * (min(r[3], box[3]) - max(r[1], box[1]))
-                   for r in above[layer])
-        print(f"over the box: {layer} {len(above[layer])} rectangles, {area:.3f} um2 (overlaps counted twice)")
+                   for r in shapes)
+        print(f"over the box: {layer} {kind}: {len(shapes)} rectangles, {area:.3f} um2 (overlaps counted twice)")
 
     # Each routing layer stays obstructed in a ring around the box.
     ring = [(box[0] - RING, box[1] - RING, box[2] + RING, box[1]),

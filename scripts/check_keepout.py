@@ -75,10 +75,14 @@ def main():
 
     # Shapes on M1 to M4 and the cuts between them.
     found = {layer: [] for layer in LAYERS}
+    # What lies over the box higher up, for the record: layer -> owners.
+    higher = {}
 
     def note(layer, rect, owner):
         if layer in found and overlaps(rect, box):
             found[layer].append(owner)
+        elif overlaps(rect, box):
+            higher.setdefault(layer, []).append(owner)
 
     # A via counts on each of its layers with its whole outline.
     def note_via(via, outline, owner):
@@ -119,6 +123,14 @@ def main():
         owners = sorted(set(found[layer]))
         verdict(f"keep-out {layer} shapes", not owners,
                 f"{len(found[layer])} shapes inside {owners[:5]}")
+    for layer in sorted(higher):
+        owners = higher[layer]
+        special = sorted({owner.split(" of ")[-1] for owner in owners if owner.startswith("special")})
+        pins = sorted({owner[4:] for owner in owners if owner.startswith("pin ")})
+        signal = sorted({owner.split(" of ")[-1] for owner in owners
+                         if not owner.startswith("special") and not owner.startswith("pin ")})
+        print(f"over the box: {layer}: {len(owners)} shapes, supply nets {special}, pins {pins}, "
+              f"{len(signal)} signal nets {signal[:8]}")
     # A routed database has wire paths; none means the database was not routed.
     verdict("routed", paths > 0, f"{paths} wire paths read")
 
