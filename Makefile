@@ -59,7 +59,7 @@ define run_stage
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/$(1).log $(2)
 endef
 
-.PHONY: all synth floorplan place picture picture-final ir-estimate early ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place picture picture-final picture-keepout ir-estimate early ci-flow check-floorplan test-check-floorplan clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -122,8 +122,18 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 $(BUILD)/reports/%_units.png: $(BUILD)/%.odb scripts/unit_picture.tcl scripts/unit_picture.py
 	PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) -log $(BUILD)/logs/units_$*.log scripts/unit_picture.tcl
 
+# The monitor keep-out and 8 um round it, once with M1 to M4 and once with M5
+# to M7.
+KEEPOUT_LAYERS_m1_m4 := M1 V1 M2 V2 M3 V3 M4
+KEEPOUT_LAYERS_m5_m7 := V4 M5 V5 M6 V6 M7
+$(BUILD)/reports/keepout_%.png: $(BUILD)/6_final.odb scripts/keepout_picture.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_LAYERS="$(KEEPOUT_LAYERS_$*)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(BUILD)/logs/picture_keepout_$*.log scripts/keepout_picture.tcl
+
 picture: $(BUILD)/reports/3_2_detail_place.png
 picture-final: $(BUILD)/reports/6_final.png
+picture-keepout: $(BUILD)/reports/keepout_m1_m4.png $(BUILD)/reports/keepout_m5_m7.png
 
 ir-estimate: $(BUILD)/3_2_detail_place.odb
 	$(STAGE_ENV) IR_DB=$< $(OPENROAD) -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl

@@ -16,8 +16,8 @@ The ECO keeps the pins, pin order, outline, power grid, clock tree and the
 place of every 1.0 cell. It adds 89 cells and reroutes 242 nets. For the chip
 this means:
 
-* The LEF abstract is the same file as in 1.0, so the floorplan and the
-  abutment stand as they are.
+* The LEF abstract is the same file as 1.0's (compared byte for byte in run
+  r22), so the floorplan and the abutment stand as they are.
 * The netlist, the parasitics and the Liberty views are new. Every timing arc
   of the Liberty views lies within 3.4 ps of 1.0's at SS, 2.4 ps at TT and
   1.6 ps at FF, and the cell area grows by 8.4 um2.
@@ -47,9 +47,10 @@ its figures come from the release run r20, a fresh clone of commit
 * The outline, the pin shapes, the pin order and the keep-out are 1.1's, read
   from the 1.1 routed database, and sign-off's ``frozen`` check holds the 1.2
   layout to them, so the floorplan and the abutment stand as they are.
-* The LEF abstract is the same file as in 1.1 and 1.0 (compared byte for
-  byte). The netlist, the parasitics, the Liberty views, the SDC and the GDS
-  are new.
+* The LEF abstract is 1.1's except for the obstructions over the monitor
+  keep-out on M5, M6 and V5, which follow 1.2's own wires there (compared in
+  run r22; see Monitor keep-out). The netlist, the parasitics, the Liberty
+  views, the SDC and the GDS are new.
 * The Liberty views keep every arc of 1.1 (1,528 in each), with new values:
   arcs moved by up to 89.5 ps at SS, 54.4 ps at TT and 38.4 ps at FF, most in
   the chain inputs' setup and hold constraints (``chain_in_data[19]`` +89.5 ps
@@ -87,8 +88,9 @@ the 1.125 GHz part. `make fast-views` writes the 1.3 layout and views to
 
 * The outline, pin shapes, pin order and keep-out are 1.1's, read from the 1.1
   routed database and held by sign-off's ``frozen`` check, so either part fits
-  the same floorplan. The 1.3 LEF is compared with the 1.1 LEF, and a difference
-  fails the release.
+  the same floorplan. The 1.3 LEF is to be compared with the 1.1 LEF, and a
+  difference outside the obstructions over the monitor keep-out, which follow
+  each layout's own wires, fails the release.
 * The port budgets are 1.2's in picoseconds (400 ps for ``rec_*`` and
   ``out_*``, 445 ps for ``chain_in_*``, 490 ps for ``chain_out_*``, 2.0 ns for
   ``apb_*``), since the chip keeps its part of each port path.
@@ -114,7 +116,8 @@ exactly these files:
    * - file
      - contents
    * - ``amorgos_fme.lef``
-     - abstract, with the occupied layers bloated
+     - abstract: each layer that the block uses is obstructed over the block,
+       except the monitor keep-out (see Monitor keep-out)
    * - ``amorgos_fme.v``
      - netlist without taps and fillers
    * - ``amorgos_fme_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -200,6 +203,46 @@ later and no more than 366 ps earlier than the sending copy. A later receiving
 clock gains setup and an earlier one gains hold by the same amount. At SS the
 hop takes 372 ps in the sending copy and 123 ps of setup in the receiving one,
 495 ps of the 862 ps left after uncertainty.
+
+Monitor keep-out
+----------------
+
+The chip's process monitor goes in the box that the specification reserves
+(Floorplan): in the block's coordinates, x from 97.384 to 107.384 um and y from
+25.000 to 35.000 um, in every release. The block has no cell there and no
+wire, via or pin on M1 to M4 (`make -f scripts/checks.mk check-keepout` on
+the final database, part of every release's sign-off target). The abstract
+(``flow/views.tcl``) leaves the box open on M1 to M4 and the cuts V1 to V3, and
+obstructs those layers everywhere else, right up to the box's edges
+(`check-abstract`). Over the box it obstructs M5, M6, M7, V5 and V6 only where
+the block has shapes of its own, each clipped to the box; M7's ``VDD`` and
+``VSS`` straps cross the box as supply pins.
+
+What the block has over the box, from the keep-out check on each final
+database (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - 1.0 and 1.1
+     - 1.2
+   * - M5
+     - ``VDD`` and ``VSS`` straps, wires of 20 signal nets
+     - ``VDD`` and ``VSS`` straps, wires of 24 signal nets
+   * - M6
+     - ``VDD`` and ``VSS`` straps, wires of 55 signal nets
+     - ``VDD`` and ``VSS`` straps, wires of 61 signal nets
+   * - M7
+     - one ``VDD`` and one ``VSS`` pin strap
+     - one ``VDD`` and one ``VSS`` pin strap
+   * - V5, V6
+     - supply vias, and V5 vias of 11 signal nets
+     - supply vias, and V5 vias of 10 signal nets
+
+The monitor's wiring therefore has M1 to M4 inside the box to itself, and
+leaves the box upwards through the free tracks between those shapes on M5 to
+M7.
 
 Checks of the views
 -------------------

@@ -551,7 +551,9 @@ die-area limit.
   in every region.
 * The monitor keep-out is the box from ``W/2-5`` to ``W/2+5`` in x and 25 to 35 um
   in y. It has a placement blockage and routing blockages on M1 to M4, and the
-  grid's rails and straps on those layers stop at its edge.
+  grid's rails and straps on those layers stop at its edge. The hand-off
+  abstract leaves it open on M1 to M4 and obstructs it above only where the
+  block has shapes.
 * The chain runs straight across the band between the keep-out and the SRAMs.
   West and east pins share offsets and layer, so abutted instances connect without
   routing. ``rec_`` pins sit on the south edge in two groups clear of the
@@ -759,8 +761,9 @@ new implementation from synthesis inside the 1.1 outline and pins.
   shows the chip a long wire that its timing model lumps at the pin. In the
   release it buffered ``chain_in_valid`` (91 um) and ``rec_phase[20]`` (39 um).
 * Floorplan. The outline and the signal pins are read from the 1.1 routed
-  database (``power/start_floorplan.tcl``), so that the abstract is 1.1's; the
-  SRAMs, keep-out and grid follow from the outline by the 1.0 scripts.
+  database (``power/start_floorplan.tcl``), so that the abstract is 1.1's but
+  for the obstructions over the monitor keep-out, which follow 1.2's own wires;
+  the SRAMs, keep-out and grid follow from the outline by the 1.0 scripts.
 * Sign-off. ``signoff/amorgos_fme_power.toml`` takes the locked 1.2 limits and
   a ``[frozen]`` table whose start is the 1.1 routed database, keeping ports,
   pins, pin order and outline.

@@ -23,7 +23,8 @@ define power_stamp
 	@rm -f $(POWER_BUILD)/stamps/$(1).new
 endef
 
-.PHONY: power-src power-unit power-synth power-place power-cts power-flow power-views power-checks power-signoff power-picture
+.PHONY: power-src power-unit power-synth power-place power-cts power-flow power-views power-checks power-signoff power-picture \
+	power-picture-keepout
 
 # PATCHED SOURCES
 $(POWER_BUILD)/stamps/src: $(ECO_DESIGN) FORCE
@@ -103,4 +104,7 @@ power-breakdown:
 # LAYOUT PICTURE
 power-picture: power-flow
 	$(POWER_FLOW) picture-final
+
+power-picture-keepout: power-flow
+	$(POWER_FLOW) picture-keepout
 include power/proofs/proofs.mk

@@ -24,3 +24,4 @@ r18_release,sign-off,+13.4,0,+7.8,0,0,15090,66414,"release 1.1: make signoff fro
 r19_power_recovery,sign-off,+15.1,0,+5.5,0,0,15164,66943,"release 1.2 in the working build (scripts of 4365f08): first route of the gated RTL with sized leaves; sign-off 28 passed, electrical failed (3 pins of one net 0.5 ps over 320 ps at FF) and record had no row; power 40.6 mW in the replay window against 47.7 mW for 1.0"
 r20_release_1_2,sign-off,+15.6,0,+6.0,0,0,15061,66947,"release 1.2: make signoff THREADS=8 from a fresh clone of 2ebcc96, 282 min: 1.0 and 1.1 databases byte for byte as r18, 1.2 as the working build of r19 after the port buffers; SIGNOFF PASS (30 checks, lock and record included), every own check passes; power 40.6 mW in the replay window (1.0: 47.7); area here is cells and macros from sign-off placement"
 r21_speed_grade,detailed route,-13.2,-101.3,+3.8,0,0,15423,65714,"release 1.3 in the working build (scripts of c716480): 1.2 profile at 800 ps 333 failing (-73.3 ps); 1.3 routed clean with 18 chain-input endpoints short (profile with the flow extraction), every other path met; routed ECO stopped with DRT-1231 on an untouched SE pin; area is the flow design area, cells at synthesis with buffers"
+r22_monitor_keepout,sign-off,+15.6,0,+6.0,0,0,15061,66947,"1.0, 1.1 and 1.2 built again from the committed files (scripts of 69dbeaf) with the views script that leaves the monitor keep-out open in the abstract: no cell and no M1 to M4 shape in the box of any routed database; SIGNOFF PASS for 1.0 (29), 1.1 (30) and 1.2 (30) with the figures of r16, r18 and r20, and every own check passes, the keep-out and abstract checks included; figures are 1.2's"

@@ -19,7 +19,9 @@ tiles on the north-east), the monitor keep-out low on the vertical midline and
 the pin groups, without wires. The routed 1.2 block with its M2 to M5 wires is
 `runs/r20_routed.png`, the routed 1.0 block `runs/r16_routed.png`, and the 89
 cells that the image freeze of release 1.1 adds to it are shown in
-`runs/r17_eco_changed.png`.
+`runs/r17_eco_changed.png`. The monitor keep-out of the routed 1.2 block and
+8 um round it are `runs/r22_keepout_m1_m4.png` (M1 to M4: empty) and
+`runs/r22_keepout_m5_m7.png` (M5 to M7).
 
 **Status: release 1.2, power recovery, is the signed-off release; release
 1.3, the 1.25 GHz speed grade, is built but not yet released.** The chip is
@@ -57,8 +59,19 @@ rebuilt the final databases of 1.0 and 1.1 byte for byte as in run r18,
 built 1.2, and gave SIGNOFF PASS (30 checks, lock included) with every own
 check passed on the 1.2 layout, in 282 minutes on eight threads. The
 integration notes (`doc/integration.rst`, Release 1.2) say which views
-changed (the LEF did not), the new scan chains and the power per instance for
-the chip's budget.
+changed, the new scan chains and the power per instance for the chip's budget.
+
+The hand-off abstract of every release leaves the chip's monitor keep-out open
+on M1 to M4 and obstructs it above only where the block has shapes
+(`flow/views.tcl`); it is no longer one obstruction over the whole block on
+each layer. Run r22 (`runs/r22_monitor_keepout.rst`) built 1.0, 1.1 and 1.2
+again from the committed files, found no cell and no M1 to M4 shape in the box
+of any of the three routed databases, wrote their views again and signed each
+off again with the new keep-out and abstract checks: SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 1.2 (30), with the same slack and power as their release runs, and every own check passed on each. The new
+1.0 and 1.1 abstracts are one file, and 1.2's differs from it only in the
+obstructions over the box on M5, M6 and V5, which follow its own wires. The
+integration notes (Monitor keep-out) give the box and what the block has over
+it.
 
 Closed for this release: the power goal (40.6 mW against 44.0 mW); the
 breakdown by unit, cell group, clock-tree level and clock gate
@@ -175,6 +188,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | not yet | `make checks` |
 | abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | not yet (also with the receiving copy 80 ps off) | `make checks` |
 | clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | not yet | from the chain hop |
+| monitor keep-out | no cells, no M1 to M4 routing; abstract open there | none in the box; abstract open (r22) | the same (r22) | the same (r22) | not yet | `make checks` |
 | sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | bench open at 800 ps (eye run); no final layout | `make signoff` |
 
 ## Layout of the repository
@@ -239,8 +253,13 @@ fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts. `mak
 threads in the release run r20 (in release 1.1 it was 1.0 and the ECO, 179
 minutes in run r18). The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
-clock tree's insertion and skew, the views against the routed block, and the
-chain hop between two abutted models. Other targets: `make synth`, `make
+clock tree's insertion and skew, the views against the routed block, the
+chain hop between two abutted models, the monitor keep-out on the final
+database (`check-keepout`: no cell, and no wire, via or pin on M1 to M4) and in
+the abstract (`check-abstract`). `make test-check-keepout` fails the keep-out
+check on a copy of a routed database with a cell and a wire moved into the box,
+and the abstract check on the abstract that `-bloat_occupied_layers` alone
+writes; it needs a routed database and is not part of CI. Other targets: `make synth`, `make
 floorplan`, `make place`, `make picture`, `make cts`, `make route`, `make eco`,
 `make finish`, `make views`, `make picture-final`, the ECO's `make eco-src`,
 `make eco-synth`, `make eco-route`, `make eco-finish`, `make eco-views`, `make
