@@ -42,7 +42,16 @@ proc add_clipped {shapes_name layers x1 y1 x2 y2 box} {
   }
 }
 
-proc via_layers {via} {
+# The layers of a wire shape, or of each box of a via, whose block via (a
+# special wire's or a signal wire's) the named method gives.
+proc layers_of {shape block_via_method} {
+  if {![$shape isVia]} {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape $block_via_method]
+  }
   set layers {}
   foreach box [$via getBoxes] {
     lappend layers [[$box getTechLayer] getName]
@@ -73,16 +82,7 @@ proc shapes_in_keepout {block box} {
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          set layers [via_layers $via]
-        } else {
-          set layers [list [[$sbox getTechLayer] getName]]
-        }
-        add_clipped shapes $layers [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $box
+        add_clipped shapes [layers_of $sbox getBlockVia] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $box
       }
     }
     set wire [$net getWire]
@@ -96,16 +96,7 @@ proc shapes_in_keepout {block box} {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layers [via_layers $via]
-        } else {
-          set layers [list [[$shape getTechLayer] getName]]
-        }
-        add_clipped shapes $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $box
+        add_clipped shapes [layers_of $shape getVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $box
       }
     }
   }
