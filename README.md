@@ -146,6 +146,11 @@ Open, and listed in the verification and integration notes:
   55 ps before the tree's mean; the locked bench's eye run fails its own
   freeze sweep at 800 ps and is open in `signoff/pending`; the release run of
   1.3 has not been made (run r21).
+* The keep-out check's case on a routed database (`make test-check-keepout`: a
+  cell and a signal wire moved into the box, and the abstract that
+  `-bloat_occupied_layers` alone writes) needs a routed layout and runs outside
+  CI; it failed both, as it should, on 1.0 and 1.2 in run r22. CI runs the
+  small block's cases of `make test-checks`.
 * The chip was not timed flat. The hop check takes the clock as reaching
   neighbouring copies together, and the chip must hold the skew to the stated
   budget.
