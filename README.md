@@ -243,9 +243,8 @@ check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
 benches of 1.0, of the patched copy, of the gated copy and of the timing copy
 (`make unit`, `make eco-unit`, `make power-unit`, `make fast-unit`), and closes
-with a passed/failed count. From a fresh clone of commit `c716480` it passed
-22 of 22 steps in about 33 minutes, at the lowest priority beside the 1.3
-route (run r21).
+with a passed/failed count. From a fresh clone of commit `31b6577` it passed
+22 of 22 steps in about 29 minutes, at low priority beside a 1.3 build.
 
 `make signoff` now signs off release 1.3 (`make fast-signoff`): it builds 1.0
 and the ECO to the 1.1 database, which gives 1.3 its outline, pins and frozen
