@@ -129,7 +129,8 @@ exactly these files:
    * - ``amorgos_fme.sdc``
      - the functional mode as the models were timed
 
-Intermediate files (the measured input slews and the early delay arcs) go to
+Intermediate files (the abstract as ``write_abstract_lef`` writes it, the
+measured input slews and the early delay arcs) go to
 ``build/flow/views_scratch``. The run-time copies of the kit's cell libraries
 that the early models are written from are placed there too and deleted as soon
 as each early model is written, so no kit file is handed over.
