@@ -127,8 +127,9 @@ blockages not drawn (``make power-picture-keepout``): empty on M1 to M4, and
 crossed by the supply straps and the signal wires above on M5 to M7.
 
 The new 1.0 and 1.1 abstracts are the same file. After the run, the views
-script's via handling was folded into one procedure; it writes the 1.2
-abstract byte for byte as in this run (compared on the 1.2 database). The 1.2 abstract equals them
+script's via handling was folded into one procedure (commit ``31b6577``);
+``make views``, ``make eco-views`` and ``make power-views`` with it wrote the
+1.0, 1.1 and 1.2 abstracts byte for byte as in this run. The 1.2 abstract equals them
 line for line outside the box; inside it, the M5, M6 and V5 rectangles follow
 1.2's own wires (M7 and V6 are the same).
 
