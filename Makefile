@@ -184,15 +184,15 @@ include power/power.mk
 include fast/fast.mk
 
 # SIGN-OFF
-# Release 1.3 by default; each earlier release has a target of its own that
-# rebuilds and signs it off: 1.0, 1.1, the image-freeze ECO on the 1.0
-# database, and 1.2, the power recovery. Each is the whole sign-off run
-# followed by the project's own checks on its layout. Every part runs even
-# when one before it fails, and any failure fails the target.
+# `make signoff` rebuilds and signs off every release in turn: 1.0; 1.1, the
+# image-freeze ECO on the 1.0 database; 1.2, the power recovery; and 1.3, the
+# 1.25 GHz speed grade. Each release also has a target of its own. Each is the
+# whole sign-off run followed by the project's own checks on its layout. Every
+# part runs even when one before it fails, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/amorgos_fme
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-all
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff-1.0: finish views
 	status=0; \
 	signoff run signoff/amorgos_fme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
@@ -206,12 +206,12 @@ signoff-1.1: eco-signoff
 
 signoff-1.2: power-signoff
 
-signoff: fast-signoff
+signoff-1.3: fast-signoff
 
-signoff-all:
+signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	exit $$status
