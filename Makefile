@@ -42,7 +42,9 @@ endef
 # feeds a clock gate counts worse by CTS_GATE_REUSE ps and may be at most
 # CTS_GATE_BRANCH um away; ECO_ELECTRICAL=repair lets the routed ECO repair slew
 # and capacitance too, and ECO_PORT_REACH (um) lets it buffer at the pin an
-# input port whose nearest cell lies further away.
+# input port whose nearest cell lies further away. ECO_ROUTE names a script
+# that the routed ECO's session runs in place of flow/eco.tcl and that sources
+# it; the default runs flow/eco.tcl alone.
 FLOORPLAN_START ?=
 CTS_LEAVES ?= strongest
 CTS_SRAM_LEAF ?= mean
@@ -50,6 +52,7 @@ CTS_GATE_REUSE ?= 10.0
 CTS_GATE_BRANCH ?= 80.0
 ECO_ELECTRICAL ?=
 ECO_PORT_REACH ?=
+ECO_ROUTE ?=
 
 STAGE_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_START=$(FLOORPLAN_START) \
 	CTS_LEAVES=$(CTS_LEAVES) CTS_SRAM_LEAF=$(CTS_SRAM_LEAF) CTS_GATE_REUSE=$(CTS_GATE_REUSE) \
@@ -175,6 +178,23 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# DOCUMENTS
+# Every `make TARGET` that the README and the documents name is a target of the
+# make files; a document that names an undefined one must fail the check.
+DOCUMENTS := README.md $(wildcard doc/*.rst)
+
+.PHONY: check-docs test-check-docs
+check-docs:
+	python3 scripts/check_make_targets.py $(DOCUMENTS)
+
+test-check-docs:
+	mkdir -p build/docs
+	printf 'Run `make signoff` and then\n`make\nno-such-target`.\n' > build/docs/undefined_target.md
+	if python3 scripts/check_make_targets.py build/docs/undefined_target.md > build/docs/undefined_target.log; then \
+	  echo "test-check-docs: a document naming an undefined target passed"; exit 1; fi
+	grep -q '^FAIL make-targets: build/docs/undefined_target.md:2 names `make no-such-target`' build/docs/undefined_target.log
+	cat build/docs/undefined_target.log
 
 include flow/backend.mk
 include scripts/checks.mk

@@ -2,9 +2,10 @@
 # The release 1.2 sources (1.0 with the freeze and gating patches) take the
 # timing patch in a copy, which the 1.0 flow builds again from synthesis in a
 # folder of its own, with the 1.2 settings and the 800 ps constraints in
-# constraints/fast. No file that the earlier releases build from changes: the
-# 1.3 constraints and period reach the flow as make settings, which the
-# released builds leave at their defaults.
+# constraints/fast. The 1.3 constraints, period and routed ECO reach the flow
+# as make settings, whose defaults the released builds keep, so no file that
+# the stages of the 1.0, 1.1 and 1.2 builds hash changes for 1.3
+# (fast/inputs_since.py lists them against a commit).
 FAST_BUILD := build/fast
 FAST_SRC := $(FAST_BUILD)/src
 FAST_PATCH := fast/timing.patch
@@ -20,7 +21,7 @@ define fast_stamp
 endef
 
 .PHONY: fast-src fast-unit fast-synth fast-place fast-cts fast-route fast-flow fast-views fast-checks fast-signoff \
-	fast-picture fast-profile fast-profile-1.2 fast-units fast-equiv fast-equiv-fails
+	fast-picture fast-profile fast-profile-1.2 fast-units fast-equiv fast-equiv-fails fast-test-eco-route
 
 # PATCHED SOURCES
 $(FAST_BUILD)/stamps/src: $(POWER_DESIGN) FORCE
@@ -55,7 +56,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_R
 	FLOW_SDC=constraints/fast/flow.sdc SDC_FILES="$(FAST_SDC_FILES)" \
 	SDC_FILE=$(ROOT)/constraints/fast/flow.sdc ABC_CLOCK_PERIOD_IN_PS=$(FAST_PERIOD_PS) \
 	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
-	ECO_ELECTRICAL=repair ECO_PORT_REACH=25
+	ECO_ELECTRICAL=repair ECO_PORT_REACH=25 ECO_ROUTE=fast/eco_route.tcl
 
 fast-synth: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings
 	$(FAST_FLOW) synth
@@ -71,6 +72,14 @@ fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 
 fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) finish
+
+# THE ROUTED ECO'S RETRY
+# The cases of fast/test_eco_route.tcl on the 1.0 flow's placed database.
+fast-test-eco-route: $(BUILD)/3_1_global_place.odb
+	rm -rf $(FAST_BUILD)/test_eco_route
+	mkdir -p $(FAST_BUILD)/test_eco_route
+	CASE_DB=$< CASE_DIR=$(FAST_BUILD)/test_eco_route $(OPENROAD) \
+	  -log $(FAST_BUILD)/test_eco_route/cases.log fast/test_eco_route.tcl
 
 # HAND-OFF VIEWS
 # The 1.0 views script reads constraints/func.sdc from its working folder, so

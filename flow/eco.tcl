@@ -159,64 +159,8 @@ puts "$touched nets are routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
 # ROUTING
-# The router can stop with DRT-1231, a pin that has no access point, on a net
-# whose pins the ECO did not change. The wires of each net that it names are
-# destroyed too, and routing starts again, at most four more times; a net named
-# a second time, an error of another kind or a message that names no pin stops
-# the ECO.
-proc inaccessible_pins {log} {
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  return $pins
-}
-proc pin_net {block pin} {
-  set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set term_name [string range $pin [expr {$slash + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 names the pin $pin, whose instance is not in the database"
-  }
-  set iterm [$inst findITerm $term_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 names the pin $pin, which has no net"
-  }
-  return [$iterm getNet]
-}
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-      -droute_end_iter 64 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [inaccessible_pins $log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt > 4} {
-    error "detailed routing of the ECO failed: $message"
-  }
-  foreach pin $pins {
-    set net [pin_net $block $pin]
-    set name [$net getName]
-    if {[lsearch -exact $cleared $name] >= 0} {
-      error "DRT-1231 names the pin $pin again after the wires of its net $name were destroyed"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend cleared $name
-    puts "routing attempt $attempt: pin $pin has no access point; the wires of net $name are destroyed"
-  }
-}
-puts "[llength $cleared] nets without access points had their wires destroyed: $cleared"
+detailed_route -output_drc $reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
+  -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }

@@ -69,6 +69,10 @@ wait_for_fast_proofs() {
     return $rc
 }
 
+# DOCUMENTS
+step docs make check-docs
+step docs_fail make test-check-docs
+
 # MODEL
 step model_rs python3 model/test_rs.py
 step model_block python3 model/test_fme.py
@@ -99,6 +103,7 @@ step fast_equiv_fails make fast-equiv-fails
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
+step fast_eco_route make fast-test-eco-route
 signoff_step early run signoff/amorgos_fme.toml --early build/flow/3_1_global_place.odb --out build/ci/early
 step floorplan_check make check-floorplan
 step floorplan_check_fails make test-check-floorplan

@@ -30,17 +30,22 @@ part (888.9 ps) and release 1.3 the 1.25 GHz part (800 ps), with the same
 function, latency, pins and outline.
 
 Release 1.3 is the 1.2 RTL with a timing patch (`fast/timing.patch`), built
-again from synthesis by the 1.0 scripts with 1.2's settings and the 800 ps
-constraints of `constraints/fast`, given as make settings, so that no file of
-the 1.0, 1.1 or 1.2 builds changes. `make signoff` now signs off 1.3 (`make
-fast-signoff`), and `make signoff-1.2` keeps 1.2. In the working build (run r21) the 1.3 layout routed clean with 18 endpoints
-0 to 13.2 ps short at SS, all on the chain register's input from
-`chain_in_valid`, and every other path met; the routed ECO then stopped on a
-router error (DRT-1231) before the final database, so 1.3 has no final
-layout, views or sign-off run yet. The profile
-of the routed 1.2 layout at 800 ps, the measures taken from it and the 1.3
-layout are recorded in `runs/r21_speed_grade.rst`. The release run of 1.3,
-`make signoff` in a fresh clone at the start of a session, has not been made.
+again from synthesis by the 1.0 scripts with 1.2's settings, the 800 ps
+constraints of `constraints/fast` and a routed ECO of its own
+(`fast/eco_route.tcl`), all given as make settings whose defaults the released
+builds keep, so that no file that the stages of the 1.0, 1.1 and 1.2 builds
+hash differs from commit `5b089a6` (`fast/inputs_since.py`). The 1.3 routed
+ECO is that of `flow/eco.tcl`, except that a detailed route that stops with
+DRT-1231, a pin without an access point, destroys the wires of the net of each
+pin named and routes again, at most five times. `make signoff` signs off 1.0,
+1.1, 1.2 and 1.3 in turn. In the working build of run r21 the 1.3 layout
+routed clean with 18 endpoints 0 to 13.2 ps short at SS, all on the chain
+register's input from `chain_in_valid`, and every other path met; its routed
+ECO, then without the retry, stopped on DRT-1231, so that build has no final
+layout. The profile of the routed 1.2 layout at 800 ps, the measures taken
+from it and the 1.3 layout are recorded in `runs/r21_speed_grade.rst`. The
+release run of 1.3, `make signoff` in a fresh clone at the start of a session,
+has not been made.
 
 Release 1.2 is the 1.1 function, cycle for cycle at every port and register
 read, at lower power in replay: sign-off's power from 700 to 4,200 ns of the
@@ -210,7 +215,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | `scripts/` | the project's own checks and CI |
 | `eco/` | the image-freeze ECO: its patch, the ECO script, the equivalence reference and their make targets |
 | `power/` | release 1.2: the clock-gating patch, the start floorplan, the enable proofs, the tree-stage power estimate and their make targets |
-| `fast/` | release 1.3: the timing patch, its make targets, the equivalence proof with 1.2, the proofs of the 1.0 gates and the input-file list against a release commit |
+| `fast/` | release 1.3: the timing patch, its make targets, its routed ECO and the cases of its retry, the equivalence proof with 1.2, the proofs of the 1.0 gates and the input-file list against a release commit |
 | `signoff/` | the sign-off configurations of 1.0, of the ECO, of 1.2 and of 1.3, the locked limits, and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
@@ -226,7 +231,9 @@ The test command, which CI runs through `.ci/run`:
 
     scripts/ci.sh
 
-It runs the model tests, `signoff run signoff/amorgos_fme.toml --only
+It runs the check that every `make` target the README and the documents
+name is defined, with a document that names an undefined one (`make
+check-docs`, `make test-check-docs`), the model tests, `signoff run signoff/amorgos_fme.toml --only
 lock,design,bench,coverage,mutants`, the ECO's `signoff run
 signoff/amorgos_fme_eco.toml --only lock,design,bench` on the patched copy and
 the 1.0 bench on the patched RTL, 1.2's `signoff run
@@ -238,7 +245,8 @@ the timing copy at 800 ps (the eye run open), the proof that the units the
 timing patch changes equal 1.2's and its failing copy (`make fast-equiv`,
 `make fast-equiv-fails`), the proofs of every 1.0 and 1.2 clock gate on the 1.3
 RTL (`make fast-proofs`, in the background), the flow through global placement with its
-constraint, macro and supply checks (`make ci-flow`), the floorplan and scan
+constraint, macro and supply checks (`make ci-flow`), the cases of 1.3's
+routed-ECO retry on that placed database (`make fast-test-eco-route`), the floorplan and scan
 check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
 benches of 1.0, of the patched copy, of the gated copy and of the timing copy
@@ -246,16 +254,17 @@ benches of 1.0, of the patched copy, of the gated copy and of the timing copy
 with a passed/failed count. From a fresh clone of commit `31b6577` it passed
 22 of 22 steps in about 29 minutes, at low priority beside a 1.3 build.
 
-`make signoff` now signs off release 1.3 (`make fast-signoff`): it builds 1.0
-and the ECO to the 1.1 database, which gives 1.3 its outline, pins and frozen
-start, builds 1.3 from synthesis to GDS and views, runs the whole sign-off of
-`signoff/amorgos_fme_fast.toml` and then the own checks on the 1.3 layout at
-800 ps. `make signoff-1.2` (`make power-signoff`) does the same for 1.2,
-`make signoff-1.0` and `make signoff-1.1` sign off the earlier releases, and
-`make signoff-all` runs all four. `make fast-profile-1.2` and `make
-fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts. `make signoff` took 282 minutes on eight
-threads in the release run r20 (in release 1.1 it was 1.0 and the ECO, 179
-minutes in run r18). The own checks are the SLVT share, a four-state reset simulation, a
+`make signoff` signs off every release in turn, each part running when one
+before it fails: `make signoff-1.0` builds 1.0 to GDS and views and signs it
+off; `make signoff-1.1` (`make eco-signoff`) builds the ECO on the 1.0
+database; `make signoff-1.2` (`make power-signoff`) builds 1.2 from synthesis
+on the 1.1 outline and pins; `make signoff-1.3` (`make fast-signoff`) builds
+1.3 the same way at 800 ps. Each is the whole sign-off run of its
+configuration followed by the own checks on its layout. `make fast-profile-1.2` and `make
+fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts.
+Before 1.3, `make signoff` built 1.0, 1.1 and 1.2 and signed off 1.2 in 282
+minutes on eight threads (release run r20); with four sign-off runs it takes
+longer, and has not been timed. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, the
 chain hop between two abutted models, the monitor keep-out on the final
