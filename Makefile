@@ -42,9 +42,10 @@ endef
 # feeds a clock gate counts worse by CTS_GATE_REUSE ps and may be at most
 # CTS_GATE_BRANCH um away; ECO_ELECTRICAL=repair lets the routed ECO repair slew
 # and capacitance too, and ECO_PORT_REACH (um) lets it buffer at the pin an
-# input port whose nearest cell lies further away. ECO_ROUTE names a script
-# that the routed ECO's session runs in place of flow/eco.tcl and that sources
-# it; the default runs flow/eco.tcl alone.
+# input port whose nearest cell lies further away. ECO_ROUTE names the
+# scripts of a routed ECO that runs in place of flow/eco.tcl and sources it,
+# the first being the one that the stage runs; the default runs flow/eco.tcl
+# alone.
 FLOORPLAN_START ?=
 CTS_LEAVES ?= strongest
 CTS_SRAM_LEAF ?= mean

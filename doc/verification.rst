@@ -368,16 +368,19 @@ is 1.1's and is not changed for the new period.
   proof cannot see the reset term of its enable, since every register behind
   that gate reloads on ``synd_valid``.
 * Unit benches. The unit benches of the 1.3 copy pass (``make fast-unit``).
-* Routed-ECO retry. ``make fast-test-eco-route`` sources the 1.3 routed ECO
-  (``fast/eco_route.tcl``) over a stand-in router on the 1.0 placed database
-  and checks seven cases: a DRT-1231 stop on the scan-enable pin of a Chien
-  register, named as the router names it, destroys the wire of that pin's net
-  and routes again; a clean route runs once; the same net named twice, another
-  error, a pin whose instance is not in the database, a name that is not an
-  instance pin and a fifth stop each stop the ECO. With a wrapper that only
-  sources ``flow/eco.tcl`` six of the seven fail. The cases show the retry's
-  reading of the router's log and its limits, not that a second route finds an
-  access point; that rests on the 1.3 layout.
+* Routed-ECO sessions. ``make fast-test-eco-route`` checks the 1.3 routed ECO
+  (``fast/eco_route.tcl``, ``fast/eco_session.tcl``) in twelve cases. Over
+  stand-in sessions (``fast/test_eco_session.tcl``) the driver must run a new
+  session after a DRT-1231 stop on the scan-enable pin of a Chien register,
+  named as the router names it, give that session the pin, and end when a
+  session routes; it must stop on a pin named twice, another error, a session
+  that writes no database and a fifth stop. On the 1.0 placed database with a
+  stand-in router, the session must destroy the wire of the named pin's net
+  before it routes, and stop on a pin whose instance is not in the database, a
+  name that is not an instance pin and two pins on one net. With the
+  in-session retry of commit ``947b2c3`` ten of the twelve fail. The cases show
+  the driver's reading of the router's log and its limits, not that the router
+  finds an access point in the next session; that rests on the 1.3 layout.
 
 What the bench does not check
 -----------------------------

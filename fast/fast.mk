@@ -56,7 +56,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_R
 	FLOW_SDC=constraints/fast/flow.sdc SDC_FILES="$(FAST_SDC_FILES)" \
 	SDC_FILE=$(ROOT)/constraints/fast/flow.sdc ABC_CLOCK_PERIOD_IN_PS=$(FAST_PERIOD_PS) \
 	FLOORPLAN_START=$(POWER_START) CTS_LEAVES=load CTS_SRAM_LEAF=launch CTS_GATE_REUSE=2.0 CTS_GATE_BRANCH=150.0 \
-	ECO_ELECTRICAL=repair ECO_PORT_REACH=25 ECO_ROUTE=fast/eco_route.tcl
+	ECO_ELECTRICAL=repair ECO_PORT_REACH=25 ECO_ROUTE="fast/eco_route.tcl fast/eco_session.tcl"
 
 fast-synth: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings
 	$(FAST_FLOW) synth
@@ -73,8 +73,9 @@ fast-route: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 fast-flow: $(FAST_DESIGN) $(FAST_BUILD)/stamps/settings $(POWER_START)
 	$(FAST_FLOW) finish
 
-# THE ROUTED ECO'S RETRY
-# The cases of fast/test_eco_route.tcl on the 1.0 flow's placed database.
+# THE ROUTED ECO'S SESSIONS
+# The cases of fast/test_eco_route.tcl, with stand-in sessions and on the 1.0
+# flow's placed database.
 fast-test-eco-route: $(BUILD)/3_1_global_place.odb
 	rm -rf $(FAST_BUILD)/test_eco_route
 	mkdir -p $(FAST_BUILD)/test_eco_route

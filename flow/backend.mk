@@ -31,15 +31,16 @@ route: $(BUILD)/5_2_route.odb
 
 # TIMING ECO
 # The ECO reads the routed database and extracts it. It writes the database
-# unchanged when nothing fails. With ECO_ROUTE set, the session runs that
-# script, which sources flow/eco.tcl, and the stamp hashes both.
+# unchanged when nothing fails. With ECO_ROUTE set, the stage runs the first
+# of its scripts, which in the end source flow/eco.tcl, and the stamp hashes
+# them all.
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call content_stamp,eco,$(BUILD)/5_2_route.odb $(ECO_ROUTE) flow/eco.tcl flow/backend_extract.tcl $(BACKEND_COMMON),$(strip $(ECO_ELECTRICAL) $(ECO_PORT_REACH)))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef \
 	  $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/5_2_extract.log flow/backend_extract.tcl
-	$(call run_stage,5_3_eco,$(or $(ECO_ROUTE),flow/eco.tcl))
+	$(call run_stage,5_3_eco,$(or $(firstword $(ECO_ROUTE)),flow/eco.tcl))
 
 eco: $(BUILD)/5_3_eco.odb
 

@@ -35,9 +35,10 @@ constraints of `constraints/fast` and a routed ECO of its own
 (`fast/eco_route.tcl`), all given as make settings whose defaults the released
 builds keep, so that no file that the stages of the 1.0, 1.1 and 1.2 builds
 hash differs from commit `5b089a6` (`fast/inputs_since.py`). The 1.3 routed
-ECO is that of `flow/eco.tcl`, except that a detailed route that stops with
-DRT-1231, a pin without an access point, destroys the wires of the net of each
-pin named and routes again, at most five times. `make signoff` signs off 1.0,
+ECO is that of `flow/eco.tcl`, run in sessions of its own: when a session's
+detailed route stops with DRT-1231, a pin without an access point, the ECO runs
+again from the routed database in a new session that first destroys the wires
+of the net of each pin named so far, at most five sessions. `make signoff` signs off 1.0,
 1.1, 1.2 and 1.3 in turn. In the working build of run r21 the 1.3 layout
 routed clean with 18 endpoints 0 to 13.2 ps short at SS, all on the chain
 register's input from `chain_in_valid`, and every other path met; its routed
@@ -215,7 +216,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | `scripts/` | the project's own checks and CI |
 | `eco/` | the image-freeze ECO: its patch, the ECO script, the equivalence reference and their make targets |
 | `power/` | release 1.2: the clock-gating patch, the start floorplan, the enable proofs, the tree-stage power estimate and their make targets |
-| `fast/` | release 1.3: the timing patch, its make targets, its routed ECO and the cases of its retry, the equivalence proof with 1.2, the proofs of the 1.0 gates and the input-file list against a release commit |
+| `fast/` | release 1.3: the timing patch, its make targets, its routed ECO and the cases of its sessions, the equivalence proof with 1.2, the proofs of the 1.0 gates and the input-file list against a release commit |
 | `signoff/` | the sign-off configurations of 1.0, of the ECO, of 1.2 and of 1.3, the locked limits, and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes, design review, model and verification notes |
 | `runs/` | run records and the layout picture |
@@ -246,7 +247,7 @@ timing patch changes equal 1.2's and its failing copy (`make fast-equiv`,
 `make fast-equiv-fails`), the proofs of every 1.0 and 1.2 clock gate on the 1.3
 RTL (`make fast-proofs`, in the background), the flow through global placement with its
 constraint, macro and supply checks (`make ci-flow`), the cases of 1.3's
-routed-ECO retry on that placed database (`make fast-test-eco-route`), the floorplan and scan
+routed-ECO sessions on that placed database (`make fast-test-eco-route`), the floorplan and scan
 check (`make check-floorplan`), every own check on its bad inputs (`make
 test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
 benches of 1.0, of the patched copy, of the gated copy and of the timing copy
