@@ -92,7 +92,7 @@ FAST_VIEW_FILES := $(FAST_VIEWS)/amorgos_fme.lef $(FAST_VIEWS)/amorgos_fme.v $(F
 	$(foreach corner,ss tt ff,$(FAST_VIEWS)/amorgos_fme_$(corner).lib $(FAST_VIEWS)/amorgos_fme_$(corner)_early.lib \
 	  $(FAST_VIEWS)/amorgos_fme_$(corner).spef)
 FAST_VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ROOT)/$(FAST_BUILD)
-FAST_VIEWS_OPENROAD = cd $(FAST_VIEWS_ROOT) && $(OPENROAD)
+FAST_VIEWS_OPENROAD = env --chdir=$(FAST_VIEWS_ROOT) $(OPENROAD)
 
 $(FAST_BUILD)/stamps/views: fast-flow FORCE
 	$(call fast_stamp,views,$(FAST_BUILD)/6_final.odb flow/views.tcl flow/early_view.py constraints/fast/func.sdc \
