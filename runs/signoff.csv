@@ -31,6 +31,23 @@ amorgos_fme_eco,setup_slack_ns,0.013376
 amorgos_fme_eco,synth_cells,64603
 amorgos_fme_eco,timed_endpoints,27080
 amorgos_fme_eco,wire_length_um,427463
+amorgos_fme_fast,bench_latency_cycles,316
+amorgos_fme_fast,bench_uis_per_cycle,10
+amorgos_fme_fast,cell_area_um2,9351.51
+amorgos_fme_fast,core_area_um2,27754.3
+amorgos_fme_fast,die_area_um2,27975.4
+amorgos_fme_fast,excepted_endpoints,968
+amorgos_fme_fast,exceptions,14
+amorgos_fme_fast,hold_slack_ns,0.00663
+amorgos_fme_fast,latency_spread_cycles,0
+amorgos_fme_fast,logic_power_mw,21.5893
+amorgos_fme_fast,max_delays_ns,2.5389
+amorgos_fme_fast,period_ns,0.8
+amorgos_fme_fast,power_mw,45.4171
+amorgos_fme_fast,setup_slack_ns,-0.018005
+amorgos_fme_fast,synth_cells,65276
+amorgos_fme_fast,timed_endpoints,27124
+amorgos_fme_fast,wire_length_um,453731
 amorgos_fme_power,bench_latency_cycles,316
 amorgos_fme_power,bench_uis_per_cycle,10
 amorgos_fme_power,cell_area_um2,9091.69

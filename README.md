@@ -17,7 +17,8 @@ The picture is the routed 1.3 block (run r21, before its routed ECO) with the
 cells coloured by unit, the seven SRAMs (record SRAMs on the north-west, eye
 tiles on the north-east), the monitor keep-out low on the vertical midline and
 the pin groups, without wires. The routed 1.2 block with its M2 to M5 wires is
-`runs/r20_routed.png`, the routed 1.0 block `runs/r16_routed.png`, and the 89
+`runs/r20_routed.png`, the routed 1.3 block after its routed ECO
+`runs/r23_routed.png`, the routed 1.0 block `runs/r16_routed.png`, and the 89
 cells that the image freeze of release 1.1 adds to it are shown in
 `runs/r17_eco_changed.png`. The monitor keep-out of the routed 1.2 block and
 8 um round it are `runs/r22_keepout_m1_m4.png` (M1 to M4: empty) and
@@ -39,14 +40,21 @@ ECO is that of `flow/eco.tcl`, run in sessions of its own: when a session's
 detailed route stops with DRT-1231, a pin without an access point, the ECO runs
 again from the routed database in a new session that first destroys the wires
 of the net of each pin named so far, at most five sessions. `make signoff` signs off 1.0,
-1.1, 1.2 and 1.3 in turn. In the working build of run r21 the 1.3 layout
-routed clean with 18 endpoints 0 to 13.2 ps short at SS, all on the chain
-register's input from `chain_in_valid`, and every other path met; its routed
-ECO, then without the retry, stopped on DRT-1231, so that build has no final
-layout. The profile of the routed 1.2 layout at 800 ps, the measures taken
-from it and the 1.3 layout are recorded in `runs/r21_speed_grade.rst`. The
-release run of 1.3, `make signoff` in a fresh clone at the start of a session,
-has not been made.
+1.1, 1.2 and 1.3 in turn. In the working build of run r23 the 1.3 routed ECO
+stopped once on DRT-1231, on the scan-enable pin of a Chien register beside
+the monitor keep-out; the second session routed with no violation, and 1.3 has
+its first final layout, views and sign-off run. That run gives SIGNOFF FAIL,
+with these misses: setup at SS in func misses by 18.0 ps on 23 of 13,422
+endpoints (-198.8 ps in all), every one the chain register's input from
+`chain_in_valid`; the locked bench's eye run fails its own freeze sweep at
+800 ps (open in `signoff/pending`), and for that run alone `coverage` and
+`mutants` cannot run and `gatesim` fails on the synthesis and final netlists
+(22 of 24). Every other check passes, power in the 1.3 window included
+(45.4 mW against at most 48.88 mW), and every own check passes on the 1.3
+layout. The profile of the routed 1.2 layout at 800 ps and the measures taken
+from it are recorded in `runs/r21_speed_grade.rst`, the 1.3 layout in
+`runs/r23_routed_eco_sessions.rst`. The release run, `make signoff` in a fresh
+clone, was started in run r23 and has signed off 1.0 so far (see that record).
 
 Release 1.2 is the 1.1 function, cycle for cycle at every port and register
 read, at lower power in replay: sign-off's power from 700 to 4,200 ns of the
@@ -146,12 +154,23 @@ Open, and listed in the verification and integration notes:
 * The five clock gates of 1.0 now have enable proofs with wrong-enable copies
   that fail (`make fast-proofs`, on the 1.2 and 1.3 RTL); they rest on Yices
   induction alone, since abc PDR did not converge on them.
-* 1.3: the routed ECO stopped with DRT-1231 on an untouched pin, so the 1.3
-  layout has no final database, views or sign-off yet; its chain register's
-  inputs were 13.2 ps short before the ECO, with the register clocked about
-  55 ps before the tree's mean; the locked bench's eye run fails its own
-  freeze sweep at 800 ps and is open in `signoff/pending`; the release run of
-  1.3 has not been made (run r21).
+* 1.3 misses (run r23, working build): setup at SS in func -18.0 ps on 23
+  of 13,422 endpoints (-198.8 ps in all), all the chain register's input
+  from `chain_in_valid`, which is clocked about 55 ps before the tree's mean
+  (the routed ECO's repair left it at -14.7 ps before its own estimate); the
+  locked bench's eye run fails its own freeze sweep at 800 ps (open in
+  `signoff/pending`), so sign-off's `coverage` and `mutants` cannot run
+  ("run test=eye does not pass") and `gatesim` fails that run on the
+  synthesis and final netlists (22 of 24). The release run of 1.3 has not
+  been made.
+* 1.3: the routed ECO's first session stops with DRT-1231 on
+  `u_chien.g_locator[10].term[3]` pin `SE`, beside the monitor keep-out; a
+  second session that first destroys the wires of its net routes with no
+  violation. Why the router finds no access point for that pin after the ECO
+  and does in the main route is not known. The cases of
+  `make fast-test-eco-route` show the driver's reading of the log, not the
+  router's behaviour. Static IR drop of 1.3 is 1.04% (1.0 to 1.2: 0.60%),
+  within the 2% limit and over the 1% that the block is designed for.
 * The keep-out check's case on a routed database (`make test-check-keepout`: a
   cell and a signal wire moved into the box, and the abstract that
   `-bloat_occupied_layers` alone writes) needs a routed layout and runs outside
@@ -165,7 +184,7 @@ Open, and listed in the verification and integration notes:
 
 ## Targets and results
 
-Release 1.3 figures come from the working build of run r21 and are not
+Release 1.3 figures come from the working build of run r23 and are not
 release figures. Release 1.0 figures come from its release run r16 and release 1.1 figures from
 the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
 31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). The replay
@@ -173,34 +192,34 @@ power of 1.0 and 1.1 was measured on those layouts with the 1.2 limits. Release
 1.2 figures come from its release run r20 (commit `2ebcc96`). Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | 1.3 (r21, working build) | from |
+| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | 1.3 (r23, working build) | from |
 |---|---|---|---|---|---|---|
-| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | (1.3 window 700 to 3,800 ns, at most 48.88 mW: not yet run) | sign-off `power` with the 1.2 limits |
+| power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | 45.4 mW in the 1.3 window, 700 to 3,800 ns, against at most 48.88 mW (estimate) | sign-off `power` with the 1.2 limits |
 | power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | not taken |  | sign-off `power` with the 1.0 limits |
-| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.6 ps | 800 ps: -13.2 ps on 18 chain inputs after detailed route, every other path met; no final layout | sign-off `slack`, func and shift, extracted |
-| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +6.0 ps | +3.8 ps after detailed route (flow) | sign-off `slack` |
+| core clock at SS | 888.9 ps, 5% OCV, 27 ps uncertainty | setup slack +16.5 ps | +13.4 ps | +15.6 ps | 800 ps: **miss**, setup -18.0 ps on 23 chain-register inputs from `chain_in_valid` (-198.8 ps in all); every other path met | sign-off `slack`, func and shift, extracted |
+| hold at FF | 8 ps uncertainty | hold slack +7.8 ps | +7.8 ps | +6.0 ps | +6.6 ps | sign-off `slack` |
 | throughput | 10 UIs a cycle | 10.0 | 10.0 | 10.0 | 10.0 (bench at 800 ps) | bench workload run |
 | latency | at most 320, no spread | 316 in every run | 316 in every run | 316 in every run | 316 in every run (bench at 800 ps) | bench |
 | die area | at most 27,976 um2 (204.768 x 136.620 um) | 27,975 um2 | 27,975 um2, same outline | 27,975 um2, the 1.1 outline and pins (`frozen`) | the 1.1 outline and pins | sign-off `goals`, `frozen` |
-| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,947 final | 65,714 with buffers at synthesis | synthesis, `make checks` |
+| cells | about 53,000, `KES_PE` 31 to 46 | 58,267 without buffers, 64,170 with; 66,325 final | 66,414 final | 58,380 without buffers, 64,279 with; 66,947 final | 65,276 with buffers at synthesis; 69,287 final | synthesis, `make checks` |
 | ECO cells and nets | within twice the patch's estimate (89, 207) | | 89 cells added, 242 nets rerouted | |  | sign-off `frozen`, `goals` |
 | 1.0 cells kept in place | none moved | | none moved, removed or resized | |  | sign-off `frozen` |
-| SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | not yet | `make checks` |
-| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | not yet (flow: 223.2 to 287.0 ps at SS) | `make checks` |
-| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.7 ps FF | not yet (flow: 63.8 ps spread at SS) | `make checks` |
-| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | not yet | sign-off `clocks` |
-| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | 54.6% after routing | 56% after routing | flow, sign-off |
-| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | not yet | sign-off `ir` |
-| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | detailed route 0 violations; decks not yet run | sign-off `drc`, `lvs` |
-| slew and capacitance | Liberty's and the SDC's limits | met | met | met; worst 319.7 ps at FF against 320 ps | not yet | sign-off `electrical` |
-| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation, +7.4 ps at FF | not yet | `make checks` |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | not yet | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | not yet | sign-off `mutants` |
-| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | not yet | `make checks` |
-| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | not yet (also with the receiving copy 80 ps off) | `make checks` |
-| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | not yet | from the chain hop |
-| monitor keep-out | no cells, no M1 to M4 routing; abstract open there | none in the box; abstract open (r22) | the same (r22) | the same (r22) | not yet | `make checks` |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | bench open at 800 ps (eye run); no final layout | `make signoff` |
+| SLVT share | at most 32% | 9.21% | 9.29% | 10.41% | 8.81% | `make checks` |
+| clock insertion at SS | at most 350 ps | 286.3 ps | 286.4 ps | 278.8 ps | 285.7 ps | `make checks` |
+| clock skew | within 80 ps | 55.1 ps SS, 53.7 ps FF | 55.7 ps SS, 54.4 ps FF | 66.9 ps SS, 62.7 ps FF | 61.4 ps SS, 56.3 ps FF | `make checks` |
+| clock slew at clock pins | at most 60 ps at TT | met | 49.5 ps | 50.9 ps | 47.5 ps | sign-off `clocks` |
+| utilization | 52% at the floorplan | 51.1%, 54.3% of the core after routing | 54.3% after routing | 54.6% after routing | 55.6% after routing | flow, sign-off |
+| static IR drop | 2% per rail; 1% designed for the block | 0.60% | 0.60% | 0.60% | 1.04%, over the 1% designed for | sign-off `ir` |
+| DRC, LVS | none beyond a stock block's | 0 beyond the stock rules; LVS clean | 0; LVS clean | 0 beyond the stock rules; LVS clean | 0 beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
+| slew and capacitance | Liberty's and the SDC's limits | met | met | met; worst 319.7 ps at FF against 320 ps | met | sign-off `electrical` |
+| shift hold behind clock gates | none | no violation at SS and FF | no violation, +7.8 ps at FF | no violation, +7.4 ps at FF | no violation, +6.6 ps at FF | `make checks` |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100% of 827 lines, 99.4% of 312 branches | **miss**: not run, since the eye run fails (pending) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 100% | **miss**: not run, since the eye run fails (pending) | sign-off `mutants` |
+| Liberty views against the block | within 10 ps at every port | within 4.5 ps at SS, TT and FF | within 4.5 ps | within 1.5 ps at SS, 1.2 ps at TT, 1.3 ps at FF | within 1.2 ps at SS, 0.7 ps at TT and FF | `make checks` |
+| abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | +331.3 ps SS setup, +92.5 ps FF hold; with the receiving copy 80 ps off, +251.3 ps and +12.5 ps | `make checks` |
+| clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | receiving copy at most 92 ps later or 331 ps earlier | from the chain hop |
+| monitor keep-out | no cells, no M1 to M4 routing; abstract open there | none in the box; abstract open (r22) | the same (r22) | the same (r22) | none in the box; abstract open | `make checks` |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | SIGNOFF FAIL in the working build (r23): slack, coverage, mutants, gatesim (22 of 24, the eye run); bench open (eye run) | `make signoff` |
 
 ## Layout of the repository
 
