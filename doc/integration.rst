@@ -97,12 +97,16 @@ the 1.125 GHz part. `make fast-views` writes the 1.3 layout and views to
 * The block bounds its reset wires to 400 ps from the pin (450 ps in 1.2).
 * The netlist, scan chains, parasitics, Liberty views, SDC and GDS are new, and
   the views are timed at 800 ps.
-* The 1.3 views, their agreement with the block, the skew budget between
-  copies at 800 ps and the power per instance at 1.25 GHz come from the final
-  1.3 layout, which run r21 did not reach; until they are given here, a chip
-  of the 1.25 GHz part cannot be timed from views. The hop check of 1.3 also
-  times the receiving copy's clock 80 ps earlier (setup, SS) and 80 ps later
-  (hold, FF), the specification's skew between copies.
+* The 1.3 views of the working build's layout (run r23) agree with the block
+  within 1.2 ps at SS and 0.7 ps at TT and FF. At 800 ps the chain hop leaves
+  the receiving copy's clock at most 92 ps later (FF hold +92.5 ps) or 331 ps
+  earlier (SS setup +331.3 ps) than the sending copy's, against 119 and 395 ps
+  for 1.2; with the specification's 80 ps of skew between copies the hop
+  keeps +12.5 ps of hold at FF and +251.3 ps of setup at SS. Power per
+  instance in the 1.3 window of the workload run is 45.4 mW, an estimate.
+  That layout misses setup at SS by 18.0 ps on the chain register's input from
+  ``chain_in_valid``, so it is not a release, and these figures are to be
+  taken again on the released layout.
 
 Hand-off views
 --------------
