@@ -272,7 +272,9 @@ test-checks`, `make test-check-floorplan`) and, beside those steps, the unit
 benches of 1.0, of the patched copy, of the gated copy and of the timing copy
 (`make unit`, `make eco-unit`, `make power-unit`, `make fast-unit`), and closes
 with a passed/failed count. From a fresh clone of commit `31b6577` it passed
-22 of 22 steps in about 29 minutes, at low priority beside a 1.3 build.
+22 of 22 steps in about 29 minutes, at low priority beside a 1.3 build; the
+three steps added since (`check-docs`, `test-check-docs`,
+`fast-test-eco-route`) passed on their own in a working build (run r23).
 
 `make signoff` signs off every release in turn, each part running when one
 before it fails: `make signoff-1.0` builds 1.0 to GDS and views and signs it
