@@ -53,8 +53,12 @@ endpoints (-198.8 ps in all), every one the chain register's input from
 (45.4 mW against at most 48.88 mW), and every own check passes on the 1.3
 layout. The profile of the routed 1.2 layout at 800 ps and the measures taken
 from it are recorded in `runs/r21_speed_grade.rst`, the 1.3 layout in
-`runs/r23_routed_eco_sessions.rst`. The release run, `make signoff` in a fresh
-clone, was started in run r23 and has signed off 1.0 so far (see that record).
+`runs/r23_routed_eco_sessions.rst`. In the same run, `make signoff` in a
+fresh clone signed off 1.0 (SIGNOFF PASS, 29 checks) and 1.1 (SIGNOFF PASS,
+30), with every own check passed on each and their final databases byte for
+byte as the working build's, and ended with the session while it built 1.2:
+its four builds and sign-offs take eight to nine hours, more than a session,
+so 1.2 and 1.3 have no fresh-clone sign-off yet.
 
 Release 1.2 is the 1.1 function, cycle for cycle at every port and register
 read, at lower power in replay: sign-off's power from 700 to 4,200 ns of the
