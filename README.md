@@ -289,8 +289,11 @@ on the 1.1 outline and pins; `make signoff-1.3` (`make fast-signoff`) builds
 configuration followed by the own checks on its layout. `make fast-profile-1.2` and `make
 fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts.
 Before 1.3, `make signoff` built 1.0, 1.1 and 1.2 and signed off 1.2 in 282
-minutes on eight threads (release run r20); with four sign-off runs it takes
-longer, and has not been timed. The own checks are the SLVT share, a four-state reset simulation, a
+minutes on eight threads (release run r20); with four builds and four
+sign-off runs it takes eight to nine hours at the pace of run r23 (whose
+fresh clone took four and three quarter hours to 1.1's last own check, with
+pauses to keep one detailed route on the machine at a time), longer than a
+session. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, the
 chain hop between two abutted models, the monitor keep-out on the final
