@@ -47,9 +47,11 @@ its first final layout, views and sign-off run. That run gives SIGNOFF FAIL,
 with these misses: setup at SS in func misses by 18.0 ps on 23 of 13,422
 endpoints (-198.8 ps in all), every one the chain register's input from
 `chain_in_valid`; the locked bench's eye run fails its own freeze sweep at
-800 ps (open in `signoff/pending`), and for that run alone `coverage` and
-`mutants` cannot run and `gatesim` fails on the synthesis and final netlists
-(22 of 24). Every other check passes, power in the 1.3 window included
+800 ps, and for that run alone `coverage` and `mutants` cannot run and
+`gatesim` fails on the synthesis and final netlists (22 of 24). Each of these
+misses stands in `signoff/pending` as a row of its own (`slack` setup/func/SS,
+`bench`, `coverage`, `mutants` and the two `gatesim` items of the eye run),
+with its figure and cause; 1.3 is not released. Every other check passes, power in the 1.3 window included
 (45.4 mW against at most 48.88 mW), and every own check passes on the 1.3
 layout. The profile of the routed 1.2 layout at 800 ps and the measures taken
 from it are recorded in `runs/r21_speed_grade.rst`, the 1.3 layout in
@@ -162,11 +164,11 @@ Open, and listed in the verification and integration notes:
   of 13,422 endpoints (-198.8 ps in all), all the chain register's input
   from `chain_in_valid`, which is clocked about 55 ps before the tree's mean
   (the routed ECO's repair left it at -14.7 ps before its own estimate); the
-  locked bench's eye run fails its own freeze sweep at 800 ps (open in
-  `signoff/pending`), so sign-off's `coverage` and `mutants` cannot run
-  ("run test=eye does not pass") and `gatesim` fails that run on the
-  synthesis and final netlists (22 of 24). The release run of 1.3 has not
-  been made.
+  locked bench's eye run fails its own freeze sweep at 800 ps, so
+  sign-off's `coverage` and `mutants` cannot run ("run test=eye does not
+  pass") and `gatesim` fails that run on the synthesis and final netlists
+  (22 of 24). Each miss is a row of `signoff/pending`. The release run of 1.3
+  has not been made.
 * 1.3: the routed ECO's first session stops with DRT-1231 on
   `u_chien.g_locator[10].term[3]` pin `SE`, beside the monitor keep-out; a
   second session that first destroys the wires of its net routes with no
