@@ -26,3 +26,4 @@ r20_release_1_2,sign-off,+15.6,0,+6.0,0,0,15061,66947,"release 1.2: make signoff
 r21_speed_grade,detailed route,-13.2,-101.3,+3.8,0,0,15423,65714,"release 1.3 in the working build (scripts of c716480): 1.2 profile at 800 ps 333 failing (-73.3 ps); 1.3 routed clean with 18 chain-input endpoints short (profile with the flow extraction), every other path met; routed ECO stopped with DRT-1231 on an untouched SE pin; area is the flow design area, cells at synthesis with buffers"
 r22_monitor_keepout,sign-off,+15.6,0,+6.0,0,0,15061,66947,"1.0, 1.1 and 1.2 built again from the committed files (scripts of 69dbeaf) with the views script that leaves the monitor keep-out open in the abstract: no cell and no M1 to M4 shape in the box of any routed database; SIGNOFF PASS for 1.0 (29), 1.1 (30) and 1.2 (30) with the figures of r16, r18 and r20, and every own check passes, the keep-out and abstract checks included; figures are 1.2's"
 r23_routed_eco_sessions,sign-off,-18.0,-198.8,+6.6,0,0,15321,69287,"release 1.3 in the working build (scripts of 82f3542): routed ECO in sessions of its own, session 1 stopped on DRT-1231 at u_chien.g_locator[10].term[3]/SE, session 2 routed with 0 violations after destroying net354's wires; SIGNOFF FAIL: setup at SS -18.0 ps on 23 chain-register inputs from chain_in_valid, the eye run (open) fails gatesim and stops coverage and mutants; power 45.4 mW in the 1.3 window; every own check passes; area is cells and macros from sign-off placement"
+r24_fresh_clone_signoff,sign-off,-18.0,-198.8,+6.6,0,0,15321,69287,"make signoff-1.0, -1.1, -1.3 and -1.2 one by one in a fresh clone of 97842e0 from an empty build folder: 1.0 SIGNOFF PASS (29) and 1.1 PASS (30), final databases byte for byte as r23; 1.3 SIGNOFF OPEN (25 passed, its misses each a row of signoff/pending), routed ECO stopped once on DRT-1231 and routed clean after destroying net354; 1.2 SIGNOFF PASS (30) with r20's figures; every make call exited 0; every own check passes on each layout; no stage input changed between the parts; figures are 1.3's"

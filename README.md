@@ -39,28 +39,42 @@ hash differs from commit `5b089a6` (`fast/inputs_since.py`). The 1.3 routed
 ECO is that of `flow/eco.tcl`, run in sessions of its own: when a session's
 detailed route stops with DRT-1231, a pin without an access point, the ECO runs
 again from the routed database in a new session that first destroys the wires
-of the net of each pin named so far, at most five sessions. `make signoff` signs off 1.0,
-1.1, 1.2 and 1.3 in turn. In the working build of run r23 the 1.3 routed ECO
-stopped once on DRT-1231, on the scan-enable pin of a Chien register beside
-the monitor keep-out; the second session routed with no violation, and 1.3 has
-its first final layout, views and sign-off run. That run gives SIGNOFF FAIL,
-with these misses: setup at SS in func misses by 18.0 ps on 23 of 13,422
-endpoints (-198.8 ps in all), every one the chain register's input from
-`chain_in_valid`; the locked bench's eye run fails its own freeze sweep at
-800 ps, and for that run alone `coverage` and `mutants` cannot run and
-`gatesim` fails on the synthesis and final netlists (22 of 24). Each of these
-misses stands in `signoff/pending` as a row of its own (`slack` setup/func/SS,
-`bench`, `coverage`, `mutants` and the two `gatesim` items of the eye run),
-with its figure and cause; 1.3 is not released. Every other check passes, power in the 1.3 window included
-(45.4 mW against at most 48.88 mW), and every own check passes on the 1.3
-layout. The profile of the routed 1.2 layout at 800 ps and the measures taken
-from it are recorded in `runs/r21_speed_grade.rst`, the 1.3 layout in
-`runs/r23_routed_eco_sessions.rst`. In the same run, `make signoff` in a
-fresh clone signed off 1.0 (SIGNOFF PASS, 29 checks) and 1.1 (SIGNOFF PASS,
-30), with every own check passed on each and their final databases byte for
-byte as the working build's, and ended with the session while it built 1.2:
-its four builds and sign-offs take eight to nine hours, more than a session,
-so 1.2 and 1.3 have no fresh-clone sign-off yet.
+of the net of each pin named so far, at most five sessions. `make signoff`
+signs off 1.0, 1.1, 1.2 and 1.3 in turn.
+
+Run r24 (`runs/r24_fresh_clone_signoff.rst`) signed off the releases from a
+fresh clone of commit `97842e0` and an empty build folder, as the four parts
+of `make signoff` run one by one (`make signoff-1.0`, `-1.1`, `-1.3`, `-1.2`),
+with the stages of different releases side by side and one detailed route at
+a time:
+
+* 1.0: SIGNOFF PASS (29 checks), every own check passed, make exit 0; final
+  database byte for byte as in run r23.
+* 1.1: SIGNOFF PASS (30 checks), every own check passed, make exit 0; final
+  database byte for byte as in run r23.
+* 1.3: SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim,
+  slack), every own check passed, make exit 0. Its routed ECO stopped once on
+  DRT-1231 at the scan-enable pin of a Chien register beside the monitor
+  keep-out (`u_chien.g_locator[10].term[3]`); the second session destroyed
+  that net's wires and routed with no violation. The open items are its
+  misses, each a row of `signoff/pending` with its figure and cause: setup
+  at SS in func misses by 18.0 ps on 23 of 13,422 endpoints (-198.8 ps in
+  all), every one the chain register's input from `chain_in_valid`; the
+  locked bench's eye run fails its own freeze sweep at 800 ps, and for that
+  run alone `coverage` and `mutants` cannot run and `gatesim` fails on the
+  synthesis and final netlists (22 of 24). Every other check passes, power
+  in the 1.3 window included (45.4 mW against at most 48.88 mW). 1.3 is not
+  released.
+* 1.2: SIGNOFF PASS (30 checks, lock included), every own check passed,
+  make exit 0; setup +15.6 ps, hold +6.0 ps and 40.6 mW in replay, as in its
+  release run r20.
+
+`fast/inputs_since.py` on the clone's stamps, taken after each part, found
+no stage input changed between the parts, and none of the 1.0, 1.1 and 1.2
+stages' inputs, the 1.0 views included, changed since `5b089a6`.
+Each release's last finished layout and sign-off are therefore those of run
+r24, commit `97842e0`. The profile of the routed 1.2 layout at 800 ps and the
+measures taken from it are recorded in `runs/r21_speed_grade.rst`.
 
 Release 1.2 is the 1.1 function, cycle for cycle at every port and register
 read, at lower power in replay: sign-off's power from 700 to 4,200 ns of the
@@ -160,15 +174,16 @@ Open, and listed in the verification and integration notes:
 * The five clock gates of 1.0 now have enable proofs with wrong-enable copies
   that fail (`make fast-proofs`, on the 1.2 and 1.3 RTL); they rest on Yices
   induction alone, since abc PDR did not converge on them.
-* 1.3 misses (run r23, working build): setup at SS in func -18.0 ps on 23
+* 1.3 misses (run r24, fresh clone; the same in the working build of run
+  r23): setup at SS in func -18.0 ps on 23
   of 13,422 endpoints (-198.8 ps in all), all the chain register's input
   from `chain_in_valid`, which is clocked about 55 ps before the tree's mean
   (the routed ECO's repair left it at -14.7 ps before its own estimate); the
   locked bench's eye run fails its own freeze sweep at 800 ps, so
   sign-off's `coverage` and `mutants` cannot run ("run test=eye does not
   pass") and `gatesim` fails that run on the synthesis and final netlists
-  (22 of 24). Each miss is a row of `signoff/pending`. The release run of 1.3
-  has not been made.
+  (22 of 24). Each miss is a row of `signoff/pending`, so 1.3's sign-off
+  ends SIGNOFF OPEN. 1.3 is not released.
 * 1.3: the routed ECO's first session stops with DRT-1231 on
   `u_chien.g_locator[10].term[3]` pin `SE`, beside the monitor keep-out; a
   second session that first destroys the wires of its net routes with no
@@ -190,15 +205,17 @@ Open, and listed in the verification and integration notes:
 
 ## Targets and results
 
-Release 1.3 figures come from the working build of run r23 and are not
-release figures. Release 1.0 figures come from its release run r16 and release 1.1 figures from
+Release 1.3 figures come from the fresh clone of run r24, where they equal
+those of the working build of run r23; 1.3 is not released. Release 1.0 figures come from its release run r16 and release 1.1 figures from
 the release run r18, whose layouts equal those of runs r16 and r17 (`KES_PE` =
 31, the 1.0 RTL of commit `0cecfd9` and the image-freeze patch). The replay
 power of 1.0 and 1.1 was measured on those layouts with the 1.2 limits. Release
-1.2 figures come from its release run r20 (commit `2ebcc96`). Figures that
+1.2 figures come from its release run r20 (commit `2ebcc96`). Run r24 gave
+the same sign-off figures for 1.0, 1.1 and 1.2 from a fresh clone of commit
+`97842e0`, and its sign-off row is that of r24. Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20) | 1.3 (r23, working build) | from |
+| target | specification | 1.0 (r16) | 1.1 (r18) | 1.2 (r20, r24) | 1.3 (r24) | from |
 |---|---|---|---|---|---|---|
 | power in replay, 700 to 4,200 ns at TT | at most 44.0 mW (1.2) | 47.7 mW (estimate) | 47.7 mW (estimate) | 40.6 mW (estimate) | 45.4 mW in the 1.3 window, 700 to 3,800 ns, against at most 48.88 mW (estimate) | sign-off `power` with the 1.2 limits |
 | power over the whole workload run | | 46.9 mW (estimate) | 46.9 mW (estimate) | not taken |  | sign-off `power` with the 1.0 limits |
@@ -225,7 +242,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | abutted chain hop at SS and FF | met | +366.5 ps SS setup, +119.0 ps FF hold | +366.6 ps, +119.1 ps | +395.7 ps SS setup, +119.2 ps FF hold | +331.3 ps SS setup, +92.5 ps FF hold; with the receiving copy 80 ps off, +251.3 ps and +12.5 ps | `make checks` |
 | clock skew between neighbouring copies | | receiving copy at most 119 ps later or 366 ps earlier | the same | receiving copy at most 119 ps later or 395 ps earlier | receiving copy at most 92 ps later or 331 ps earlier | from the chain hop |
 | monitor keep-out | no cells, no M1 to M4 routing; abstract open there | none in the box; abstract open (r22) | the same (r22) | the same (r22) | none in the box; abstract open | `make checks` |
-| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone | SIGNOFF PASS for 1.0 (29 checks) and the ECO (30), fresh clone | SIGNOFF PASS (30 checks, lock included), fresh clone | SIGNOFF FAIL in the working build (r23): slack, coverage, mutants, gatesim (22 of 24, the eye run); bench open (eye run) | `make signoff` |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 29 checks, fresh clone (r24, `97842e0`) | SIGNOFF PASS, 30 checks, fresh clone (r24) | SIGNOFF PASS (30 checks, lock included), fresh clone (r24) | SIGNOFF OPEN from a fresh clone (r24), make exit 0: open slack (setup/func/SS), bench, coverage, mutants and gatesim (22 of 24, the eye run), each a row of `signoff/pending`; not released | `make signoff` |
 
 ## Layout of the repository
 
@@ -290,12 +307,11 @@ on the 1.1 outline and pins; `make signoff-1.3` (`make fast-signoff`) builds
 1.3 the same way at 800 ps. Each is the whole sign-off run of its
 configuration followed by the own checks on its layout. `make fast-profile-1.2` and `make
 fast-profile` give the timing profile at 800 ps of the 1.2 and 1.3 layouts.
-Before 1.3, `make signoff` built 1.0, 1.1 and 1.2 and signed off 1.2 in 282
-minutes on eight threads (release run r20); with four builds and four
-sign-off runs it takes eight to nine hours at the pace of run r23 (whose
-fresh clone took four and three quarter hours to 1.1's last own check, with
-pauses to keep one detailed route on the machine at a time), longer than a
-session. The own checks are the SLVT share, a four-state reset simulation, a
+Called as one target, `make signoff` runs its four builds and sign-offs one
+after another; at the pace of run r24 that is about eight and a half hours on
+eight threads, longer than a session. Run r24 ran the four parts as separate
+make calls, with the stages of different releases side by side and one
+detailed route at a time, and took five and a half hours from the first stage to 1.2's last own check. The own checks are the SLVT share, a four-state reset simulation, a
 scan shift simulation through every chain, shift hold with `scan_en` free, the
 clock tree's insertion and skew, the views against the routed block, the
 chain hop between two abutted models, the monitor keep-out on the final
